@@ -1,0 +1,684 @@
+Dewberry-MRC specification
+==========================
+
+Dewberry-MRC is the multi-beam soft-combining channel tracker of the
+satellite IoT ground-station receiver. One instance serves the 16 beams of
+one phased-array feed panel. It takes blocks of 256 entries from the
+beamformer, combines the beams by maximum-ratio combining with per-beam
+channel estimates, accumulates the repetitions of each symbol into
+log-likelihood ratios (LLRs), and refines the estimates over several
+expectation-maximization (EM) passes. The posteriors then leave for the
+decoder. The block is closed in IHP SG13G2 at 138 MHz (7.25 ns).
+
+This page is the plan of the block: its data flow, number formats,
+pipeline, sequencer, clocks, floorplan and power grid. The ports and
+registers are specified in the interface page (Dewberry-MRC interface), and
+the results of the design review in the design review page.
+
+Normal operation
+----------------
+
+You configure the block over AXI4-Lite, then stream blocks into the
+ingress. Each block is 512 beats of 128 bits. The packer writes a block into
+the free one of two sample banks. When a bank is full and the sequencer is
+free, the sequencer copies the configuration and runs ``PASS_COUNT`` passes
+over the block. In every pass each of the four lanes reads one entry of its
+four beams per slot of four cycles, rotates every beam by its Doppler phase,
+weights it by the conjugate of its channel gain and sums the four beams. The
+combiner adds the four lane sums, scales the result to an LLR and
+accumulates the repetitions of each symbol into a posterior buffer. In the
+same pass every lane correlates its rotated samples with soft symbols from
+the combiner, and at the end of each segment it writes a new gain, Doppler
+rate and power for each beam and that segment. After the last pass, the
+egress drains the posteriors on the 32-bit egress stream, while the next
+block is already being processed.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Beams
+     - 16, in four lanes of four beams (``LANES = 4``)
+   * - Entries per block
+     - 256, two ingress beats each
+   * - Slot (one entry in every lane)
+     - 4 cycles of ``clk``, one beam per cycle
+   * - Segment length ``L``
+     - ``2**SEG_LEN_LOG2`` entries, 16 to 256
+   * - Segments per pass ``S``
+     - ``256 / L``, 1 to 16
+   * - Repetitions per symbol
+     - ``2**REPEAT_LOG2``, 1 to 256
+   * - Symbols per block
+     - ``256 >> REPEAT_LOG2``, 256 to 1
+   * - Passes per block
+     - ``PASS_COUNT``, 1 to 4
+
+``LANES`` is a parameter of the top. The RTL accepts only the value 4, which
+is the planned setting and the only one that meets the pass limit of 1,088
+cycles (see `Throughput`_). Any other value stops elaboration.
+
+Data formats
+------------
+
+Every quantity is a two's complement integer unless it is called unsigned.
+``floor(x / 2**k)`` is an arithmetic shift right by ``k``. ``sat_n(x)``
+clamps ``x`` to the range of an ``n``-bit signed number, ``[-2**(n-1),
+2**(n-1)-1]``. ``wrap_n(x)`` keeps the low ``n`` bits as a signed number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale and range
+   * - Ingress sample ``x`` (I and Q)
+     - 8 + 8
+     - raw beamformer output, -128 to 127
+   * - Rotator phase ``theta``
+     - 16, unsigned
+     - one turn is ``2**16``
+   * - Sine and cosine table entry
+     - 8
+     - ``round(127 * sin(2*pi*i/256))``, -127 to 127
+   * - Rotated sample ``y``
+     - 10 + 10
+     - about the scale of ``x``, -254 to 254
+   * - Gain ``g`` (I and Q)
+     - 16 + 16
+     - 4096 is a unit channel at a sample amplitude of 32
+   * - Doppler rate ``r``
+     - 16
+     - phase step per entry, in units of ``2**-16`` turn
+   * - Segment power ``p``
+     - 16, unsigned
+     - mean of ``|y|**2`` over the segment, saturated at 65535
+   * - Weighted sample ``w``
+     - 14 + 14
+     -
+   * - Lane sum ``u``
+     - 16 + 16
+     - sum of the four beams of a lane
+   * - Combined value ``z``
+     - 18 + 18
+     - sum of the four lane sums
+   * - LLR ``l``
+     - 16 + 16
+     - ``sat16``
+   * - Posterior ``P``
+     - 16 + 16
+     - modulo ``2**16``
+   * - Soft symbol ``s``
+     - 8 + 8
+     - -127 to 127
+   * - Correlation accumulators ``A1``, ``A2``
+     - 26 + 26 each
+     - over one half of a segment
+   * - Energy accumulator ``E``
+     - 26, unsigned
+     - over one segment
+
+Sample layout
+~~~~~~~~~~~~~
+
+Entry ``e`` of a block is carried by beats ``2e`` and ``2e+1``. Beat ``2e``
+holds beams 0 to 7 and beat ``2e+1`` beams 8 to 15. Beam ``b`` takes bits
+``16*(b mod 8) + 15 : 16*(b mod 8)`` of its beat, with I in the low byte and
+Q in the high byte.
+
+Sample SRAM ``k`` of a bank holds beams ``4k`` to ``4k+3`` of every entry at
+address ``e``. Beam ``4k+j`` takes bits ``16j+15 : 16j`` of the word, in the
+same I and Q order. SRAMs 0 and 1 are written from the low and high half of
+the even beat, and SRAMs 2 and 3 from the halves of the odd beat. Lane ``k``
+reads SRAM ``k`` of the processing bank.
+
+Estimate layout
+~~~~~~~~~~~~~~~
+
+The estimate store of lane ``k`` keeps one word for every segment and beam
+at address ``4*segment + j``, where ``j`` is the beam's index in the lane
+(beam ``4k+j``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value after a core reset
+   * - 15:0
+     - gain I
+     - 4096
+   * - 31:16
+     - gain Q
+     - 0
+   * - 47:32
+     - Doppler rate
+     - 0
+   * - 63:48
+     - segment power
+     - 65535
+
+The store keeps its contents across blocks. A change of the segment length
+between blocks leaves the words where they are, so a segment of the new
+length starts from the word of the old segment with the same index.
+
+Posterior layout
+~~~~~~~~~~~~~~~~
+
+A posterior word holds the I accumulator in bits 15:0 and the Q accumulator
+in bits 31:16, at address ``e >> REPEAT_LOG2``. The egress sends the words
+in the same layout.
+
+Arithmetic
+----------
+
+The rules below define the result bit for bit. The reference model in
+``model/`` implements them, and the testbench compares the RTL with it.
+
+Rotator
+~~~~~~~
+
+Each beam keeps a phase ``theta`` that is 0 at the first entry of every
+segment and grows by the beam's held rate ``r`` (taken as a 16-bit signed
+step, modulo ``2**16``) at each later entry, so entry ``n`` of a segment has
+``theta = (n * r) mod 2**16``. The table index is ``i = theta >> 8``, and
+
+.. code-block:: text
+
+   S = round(127 * sin(2*pi*i/256))
+   C = round(127 * cos(2*pi*i/256))
+   y_i = floor((x_i*C + x_q*S) / 128)
+   y_q = floor((x_q*C - x_i*S) / 128)
+
+which turns the sample back by ``theta``. No table entry lies on a half, so
+the rounding direction does not matter.
+
+Weight and sums
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   w_i = floor((y_i*g_i + y_q*g_q) / 4096)
+   w_q = floor((y_q*g_i - y_i*g_q) / 4096)
+   u   = w(beam 4k) + w(4k+1) + w(4k+2) + w(4k+3)          per lane k
+   z   = u(lane 0) + u(lane 1) + u(lane 2) + u(lane 3)
+
+All these sums are exact in the stated widths.
+
+LLR and posterior
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   l_i = sat16(floor(z_i * NOISE_SCALE / 256))           NOISE_SCALE unsigned
+   P_i = l_i                           first repetition of the symbol
+   P_i = wrap16(P_i + l_i)             later repetitions
+
+and the same for Q. The scaling truncates toward minus infinity, and the
+accumulation wraps. You choose ``NOISE_SCALE`` so that a posterior stays
+within 16 bits.
+
+Soft symbols
+~~~~~~~~~~~~
+
+In the first pass of a block, the soft symbol of entry ``e`` is the hard
+decision of its own combined value: ``s_i = 127`` if ``z_i >= 0``, else
+``-127``, and the same for Q. In later passes it is the previous pass's
+posterior of the entry's symbol, clamped: ``s_i = min(max(P_i, -127),
+127)``, read from the buffer that the previous pass wrote.
+
+Correlator
+~~~~~~~~~~
+
+For each beam and each entry ``n`` of a segment of length ``L``:
+
+.. code-block:: text
+
+   c_i = y_i*s_i + y_q*s_q
+   c_q = y_q*s_i - y_i*s_q
+   A1 += c    for n < L/2
+   A2 += c    for n >= L/2
+   E  += y_i*y_i + y_q*y_q
+
+All three accumulators start at zero with each segment.
+
+Estimate update
+~~~~~~~~~~~~~~~
+
+At the end of a segment, with ``m = SEG_LEN_LOG2`` and ``p_held`` the power
+that was read for this beam and segment at the segment's start:
+
+.. code-block:: text
+
+   g_i'  = sat16(floor((A1_i + A2_i) / 2**(m+1)))              and g_q'
+   p'    = min(floor(E / 2**m), 65535)
+   a1    = sat12(floor(A1 / 2**(m+2)))                         each part
+   a2    = sat12(floor(A2 / 2**(m+2)))
+   X     = a2_q*a1_i - a2_i*a1_q
+   k     = floor(log2(p_held)), or 0 when p_held is 0
+   d     = floor(X * 64 / 2**(k+m))
+   r'    = sat16(r_held + d)
+
+``X`` measures the phase turned between the two halves of the segment.
+Dividing it by a power of two near ``p_held`` makes the loop gain of the
+rate update nearly independent of the beam's amplitude, which is why the
+lane holds the segment's stored power for the whole segment. The new word
+``{p', r', g_q', g_i'}`` replaces the segment's word in the store.
+
+Block and pass schedule
+-----------------------
+
+Framing
+~~~~~~~
+
+The packer counts accepted beats from 0, starting with the first beat
+accepted after a core reset. A beat with ``s_axis_tlast`` set ends a block.
+If that beat is beat 511, the block is complete and its bank is handed to
+the sequencer. If ``tlast`` comes earlier, or beat 511 arrives without it,
+the block is dropped whole, ``DROP_COUNT`` counts it, and counting restarts
+at the next beat. A beat 511 without ``tlast`` ends the dropped block, so
+the beat after it is counted as beat 0. A partial block left by a reset is
+dropped by the same rule, because fewer than 512 beats remain of it.
+
+Passes
+~~~~~~
+
+When a bank is full, the sequencer starts the block: it copies the
+configuration fields from the register file and runs ``PASS_COUNT``
+passes. Every entry is processed with the configuration of its own block,
+even where its last entries are still in the pipeline after the next block
+has started. A pass reads the 256 entries in order. Each segment begins with
+a gap of four cycles in which the lanes read the segment's four estimate
+words, one beam a cycle, so a pass takes ``256*4 + 4*S`` cycles when it
+does not wait.
+
+Pass 1 weights each segment with the estimates in the store, which the
+previous block's last pass left there (or the reset values), and correlates
+against hard decisions. Every later pass correlates against the previous
+pass's posteriors. Each pass writes new estimates for every segment, which
+weight that segment in the next pass or in the next block's first pass.
+
+Posterior buffers
+~~~~~~~~~~~~~~~~~
+
+There are two posterior buffers. The write buffer toggles at every pass
+start, across block boundaries too, and only a core reset returns it to
+buffer 0. A pass writes one buffer and reads soft symbols from the other.
+The first repetition of a symbol writes its LLR without adding, so no buffer
+is ever cleared. After the last pass of a block, the egress drains the
+buffer that the last pass wrote, while the next block's first pass writes
+the other one. Pass 1 reads no soft symbols, so it never touches the buffer
+being drained.
+
+Interlocks
+~~~~~~~~~~
+
+A buffer is busy from the end of a block's last pass, which wrote it, until
+the egress has sent its last word. The egress queues up to two such drains.
+The sequencer holds a pass start in two cases:
+
+* The pass would write a busy buffer. This happens only when the decoder
+  stalls for about a whole pass.
+* The pass's first estimate read would come before the previous pass has
+  written that segment back. The last write-back of a segment lands 23
+  cycles after the segment's last sample read, so the first estimate read
+  of a pass must come at least 24 cycles after the previous pass's last
+  sample read. With more than one segment the previous pass's last segment
+  is a different one, and only a pass of one segment ever waits. Such a
+  pass takes 1,048 cycles.
+
+Throughput
+~~~~~~~~~~
+
+At 4 lanes and 16-entry segments a pass takes ``1,024 + 64 = 1,088``
+cycles, which is the limit. The rate is measured from start to start: in a
+sustained run with the decoder always ready, the interval between the
+starts of consecutive blocks, divided by the pass count, must not exceed
+1,088 cycles. Blocks follow each other with no idle cycle when the next bank
+is full by the end of the last pass. A bank takes 512 beats, which at one
+beat a cycle arrives well within one pass.
+
+Pipeline
+--------
+
+Cycle ``t`` is the cycle in which the sequencer presents the sample read of
+an entry at the sample SRAMs. Every stage below is a register stage, and
+every value is named by the cycle in which it is first valid on the
+register's output. Beam ``j`` of a lane runs one cycle after beam ``j-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Valid in cycle
+     - Unit
+   * - Sample SRAM read and capture
+     - 2
+     - ``t+2`` (capture register, held to ``t+5``)
+     - sample buffer
+   * - Beam serialization
+     - 1
+     - ``t+3+j``
+     - lane
+   * - Rotator: table look-up, complex multiply
+     - 2
+     - ``t+5+j``
+     - lane
+   * - Weight multiply
+     - 2
+     - ``t+7+j``
+     - lane
+   * - Lane sum over four beams
+     - 4
+     - ``t+11``
+     - lane
+   * - Transport to the combiner and sum across lanes
+     - 2
+     - ``t+13``
+     - combiner
+   * - LLR scaling
+     - 2
+     - ``t+15``
+     - combiner
+   * - Posterior add and write
+     - 1
+     - written at the end of ``t+15``
+     - combiner
+
+An entry therefore takes 16 cycles from its sample read to its posterior
+write. The write buffer is read at ``t+13`` for the add, and the next entry
+of the same symbol reads at ``t+17``, after the write, so no bypass is
+needed. The read buffer is read at ``t+11`` for the soft symbol.
+
+The soft symbol of an entry is valid at every lane's input in cycles
+``t+15`` to ``t+18``. Each lane delays its rotated samples by ten cycles to
+meet it, correlates beam ``j`` in cycle ``t+15+j``, and has its
+accumulators updated by ``t+17+j``. The estimate update takes four more
+stages, so beam ``j``'s new word is written at the end of cycle
+``t_last+20+j``, where ``t_last`` is the segment's last sample read.
+
+The gap cycles before a segment's first read ``t_first`` are ``t_first-4``
+to ``t_first-1``. Beam ``j``'s word is read in cycle ``t_first-4+j`` and
+loaded into the lane's held registers at the end of cycle ``t_first-2+j``.
+At that moment the outgoing segment's held rate and power move to the
+update stage, which still needs them.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The lanes are placed in their own strips, so their boundary is fixed by
+cycle. Every input below comes from a register in the sequencer, sample
+buffer or combiner, and ``sum_i`` and ``sum_q`` leave from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - At the lane port in cycle
+     - Meaning
+   * - ``slot_valid``
+     - in
+     - 1
+     - ``t``
+     - an entry is read in this slot
+   * - ``seg_first``, ``seg_half``, ``seg_last``
+     - in
+     - 1 each
+     - ``t``
+     - entry ``n`` of its segment is 0, at least ``L/2``, or ``L-1``
+   * - ``seg_len_log2``
+     - in
+     - 4
+     - ``t``
+     - ``m`` of the entry's block
+   * - ``sample_word``
+     - in
+     - 64
+     - ``t+2`` to ``t+5``
+     - the lane's four beams of the entry
+   * - ``est_read``, ``est_init``, ``est_addr``
+     - in
+     - 1, 1, 6
+     - one cycle before the store access
+     - read a word in a gap, or write the reset word in ``INIT``
+   * - ``soft_i``, ``soft_q``
+     - in
+     - 8 each
+     - ``t+15`` to ``t+18``
+     - soft symbol of the entry
+   * - ``sum_valid``, ``sum_i``, ``sum_q``
+     - out
+     - 1, 16, 16
+     - ``t+11``
+     - lane sum of the entry
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every multiplier is split over two stages so that each stage meets 7.25 ns
+at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5%
+on-chip variation and 0.22 ns of uncertainty. Two stages must keep room for
+the planned changes: the lane's weight stage keeps at least 0.8 ns of setup
+slack, and the posterior add stage at least 1.5 ns. The SRAMs' clock to
+output time is about 5.2 ns at the slow corner, so every read data pin goes
+straight to a capture register beside the macro, with no logic between them.
+
+Sequencer
+---------
+
+The sequencer is a state machine with five states. Its counters are the
+slot cycle (0 to 3), the entry (0 to 255), the gap beam (0 to 3), the pass
+(1 to ``PASS_COUNT``), the initialization address (0 to 63) and the
+write-back wait (0 to 23). The tests of the sequencer are derived from the
+tables below, following the stream X-machine method of "A Tale of Two Tests: comparing a
+new test process with an existing industrial process for testing VHDL
+programs" (section 3, Test generation): every state is reached, and every
+transition out of it fires.
+
+.. list-table:: States
+   :header-rows: 1
+
+   * - State
+     - What it does
+   * - ``INIT``
+     - writes the reset word into address 0 to 63 of every estimate store, one address a cycle
+   * - ``IDLE``
+     - waits for a full bank
+   * - ``HOLD``
+     - waits for an interlock to clear before a pass
+   * - ``GAP``
+     - reads the four estimate words of a segment
+   * - ``SLOT``
+     - reads one entry every four cycles
+
+A pass may start when the write buffer that it would use is not being
+drained and, for a pass of one segment, at least 24 cycles have passed since
+the previous pass's last sample read. A block may start when a bank is full
+and a pass may start. "End of segment" is the last cycle of the slot of a
+segment's last entry, and "end of pass" is the last cycle of entry 255's
+slot. The write buffer register is set to 1 by T1 and toggles at every pass
+start, so the first pass after a core reset writes buffer 0. ``BLOCK_COUNT``
+counts the ends of last passes (T12 and T13).
+
+.. list-table:: Transitions
+   :header-rows: 1
+
+   * - Number
+     - From
+     - To
+     - Condition
+     - Action
+   * - T1
+     - reset
+     - ``INIT``
+     - core reset ends
+     - address 0, write buffer register 1
+   * - T2
+     - ``INIT``
+     - ``INIT``
+     - address below 63
+     - next address
+   * - T3
+     - ``INIT``
+     - ``IDLE``
+     - address 63
+     -
+   * - T4
+     - ``IDLE``
+     - ``IDLE``
+     - no block may start
+     -
+   * - T5
+     - ``IDLE``
+     - ``GAP``
+     - a block may start
+     - copy configuration, pass 1, toggle write buffer
+   * - T6
+     - ``GAP``
+     - ``GAP``
+     - gap beam below 3
+     - next beam
+   * - T7
+     - ``GAP``
+     - ``SLOT``
+     - gap beam 3
+     - first entry of the segment
+   * - T8
+     - ``SLOT``
+     - ``SLOT``
+     - not the end of a segment
+     - next cycle, or next entry
+   * - T9
+     - ``SLOT``
+     - ``GAP``
+     - end of a segment, not the end of a pass
+     - next segment
+   * - T10
+     - ``SLOT``
+     - ``GAP``
+     - end of a pass, not the last pass, and the next pass may start
+     - next pass, toggle write buffer
+   * - T11
+     - ``SLOT``
+     - ``HOLD``
+     - end of a pass, not the last pass, and the next pass may not start
+     - next pass
+   * - T12
+     - ``SLOT``
+     - ``GAP``
+     - end of the last pass, and a block may start
+     - release the bank, copy configuration, pass 1, toggle write buffer
+   * - T13
+     - ``SLOT``
+     - ``IDLE``
+     - end of the last pass, and no block may start
+     - release the bank
+   * - T14
+     - ``HOLD``
+     - ``HOLD``
+     - the pass may not start
+     -
+   * - T15
+     - ``HOLD``
+     - ``GAP``
+     - the pass may start
+     - toggle write buffer
+
+A core reset in any state returns the machine to ``INIT`` through T1.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 7.25 ns
+     - 40 ns
+     - every unit but the register file
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 14.5 ns, rising with every other ``clk`` edge
+     - 40 ns
+     - register file
+
+The two clocks come from one source and are synchronous. Paths between them
+are timed as single-cycle paths, with no exception: a path from
+``axil_clk`` to ``clk`` has one ``clk`` period, and a path from ``clk`` to
+``axil_clk`` has one ``clk`` period in the worst alignment. The
+configuration is copied into the core domain at the start of each block.
+
+Each domain has an active-low reset (``rst_n`` for the core, ``axil_rst_n``
+for the register file), asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Port handshake outputs are cleared
+asynchronously at reset assertion. Flops whose outputs cross to the other
+domain (configuration fields, status counters), and every flop that feeds
+them, are reset synchronously by a second copy of the reset that reaches
+them through two flops without asynchronous clear, so that neither edge of
+a reset can change them inside the other domain's setup window. The
+interface page gives each reset's effect and minimum length.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1, both clock ports carry the 25 MHz scan clock in phase,
+and the reset synchronizers are bypassed to the reset ports, which are held
+inactive. Every flop is a scan flop, on 8 chains of balanced length stitched
+by placement. A chain crosses between the clock domains only through a
+lockup latch, and no chain ends on a synchronizer's first stage. The scan
+outputs are gated by ``scan_mode``, so they are 0 in ``func``.
+
+Clock gates (``sg13g2_slgcp_1``, with the test enable from ``scan_en``) sit
+on each lane's held estimate registers, on each sample bank and on each
+estimate store.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Only Metal5 can carry a signal over a
+macro, and it runs horizontally, so the heavy traffic runs east and west in
+horizontal bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West channel, about 80 um
+     - ingress pins, packer, the 128-bit write bus with a register stage at each lane
+   * - Lane strips 0 to 3, north to south
+     - ping and pong sample SRAMs side by side on top (R0, pins down), a logic band of about 200 um, the estimate store at the bottom (MX, pins up)
+   * - East column, about 450 um
+     - combiner between the two posterior SRAMs, which face each other at mid-height; egress above the keep-out
+   * - North band, about 130 um
+     - AXI4-Lite, clock, reset and scan pins, register file, the sequencer's configuration copy
+   * - Southeast keep-out, 250 x 250 um
+     - placement and routing blockage on every layer, for the chip's process monitor
+
+The outline is a rectangle of 1.25:1 (width to height) at 46% starting
+utilization, where utilization is the area of standard cells and macros
+over the core area less the keep-out. The macros take 1.046 mm2
+(eight of 784.48 x 118.78 um, four of 784.48 x 64.36 um and two of
+416.64 x 118.78 um). The first synthesis sets the standard cell area and
+with it the outline, which is frozen at RTL freeze.
+
+Power grid
+----------
+
+Standard-cell rails run on Metal1. Metal5 stripes run horizontally over the
+whole core and cross the SRAMs' vertical Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). TopMetal1 stripes run vertically and carry the
+block's supply pins, where the chip's TopMetal2 grid joins them. The block
+draws nothing on TopMetal2. The static IR drop limit is 3% on each rail,
+measured from the TopMetal1 pins.
