@@ -90,7 +90,7 @@ clamps ``x`` to the range of an ``n``-bit signed number, ``[-2**(n-1),
      - about the scale of ``x``, -254 to 254
    * - Gain ``g`` (I and Q)
      - 16 + 16
-     - 4096 is a unit channel at a sample amplitude of 32
+     - 4096 is a unit weight. A unit channel at a sample amplitude of 32 measures 4032 (``32 * 127 * 127 / 128``)
    * - Doppler rate ``r``
      - 16
      - phase step per entry, in units of ``2**-16`` turn
@@ -108,7 +108,7 @@ clamps ``x`` to the range of an ``n``-bit signed number, ``[-2**(n-1),
      - sum of the four lane sums
    * - LLR ``l``
      - 16 + 16
-     - ``sat16``
+     - at most 11,480 in magnitude (see Estimate update)
    * - Posterior ``P``
      - 16 + 16
      - modulo ``2**16``
@@ -214,7 +214,7 @@ LLR and posterior
 
 .. code-block:: text
 
-   l_i = sat16(floor(z_i * NOISE_SCALE / 256))           NOISE_SCALE unsigned
+   l_i = floor(z_i * NOISE_SCALE / 256)                  NOISE_SCALE unsigned
    P_i = l_i                           first repetition of the symbol
    P_i = wrap16(P_i + l_i)             later repetitions
 
@@ -254,19 +254,29 @@ that was read for this beam and segment at the segment's start:
 
 .. code-block:: text
 
-   g_i'  = sat16(floor((A1_i + A2_i) / 2**(m+1)))              and g_q'
+   g_i'  = floor((A1_i + A2_i) / 2**(m+1))                     and g_q'
    p'    = min(floor(E / 2**m), 65535)
    a1    = sat12(floor(A1 / 2**(m+2)))                         each part
    a2    = sat12(floor(A2 / 2**(m+2)))
    X     = a2_q*a1_i - a2_i*a1_q
    k     = floor(log2(p_held)), or 0 when p_held is 0
-   d     = floor(X * 64 / 2**(k+m))
+   d     = floor(X * 16 / 2**(k+m))
    r'    = sat16(r_held + d)
 
 ``X`` measures the phase turned between the two halves of the segment.
 Dividing it by a power of two near ``p_held`` makes the loop gain of the
 rate update nearly independent of the beam's amplitude, which is why the
-lane holds the segment's stored power for the whole segment. The new word
+lane holds the segment's stored power for the whole segment. With
+full-scale soft symbols the rate moves by ``0.39 * p_held / 2**k`` of its
+error in one pass, between 0.39 and 0.77, so the loop settles without
+overshoot. A factor of 64 in place of 16 would give 1.5 to 3.1 and
+diverge.
+
+The new gain needs no saturation. A rotated sample is at most 181 in
+magnitude and a soft symbol at most 180, so ``|A1 + A2|`` is at most
+``L * 32,600`` and each gain part at most 16,300. With such gains a
+weighted sample is at most 720 per part, ``z`` at most 11,520 and an LLR at
+most 11,480, so the LLR needs no saturation either. The new word
 ``{p', r', g_q', g_i'}`` replaces the segment's word in the store.
 
 Block and pass schedule
