@@ -290,7 +290,7 @@ Resets
      - the configuration registers
    * - ``axil_rst_n`` alone
      - 4 ``axil_clk`` cycles (8 ``clk`` cycles)
-     - every register to its reset value, and the AXI4-Lite channels (a transfer in progress is lost)
+     - the four configuration fields to their reset values, and the AXI4-Lite channels (a transfer in progress is lost). ``BLOCK_COUNT`` and ``DROP_COUNT`` belong to the core and keep counting
      - the core, which goes on with the configuration it copied and takes the reset values at the next block start
 
 While a reset is asserted, and until its synchronizer releases it two cycles
