@@ -96,7 +96,7 @@ clamps ``x`` to the range of an ``n``-bit signed number, ``[-2**(n-1),
      - phase step per entry, in units of ``2**-16`` turn
    * - Segment power ``p``
      - 16, unsigned
-     - mean of ``|y|**2`` over the segment, saturated at 65535
+     - mean of ``|y|**2`` over the segment, at most 33,100 (65535 after a reset)
    * - Weighted sample ``w``
      - 14 + 14
      -
@@ -108,7 +108,7 @@ clamps ``x`` to the range of an ``n``-bit signed number, ``[-2**(n-1),
      - sum of the four lane sums
    * - LLR ``l``
      - 16 + 16
-     - at most 11,480 in magnitude (see Estimate update)
+     - at most 11,590 in magnitude (see Estimate update)
    * - Posterior ``P``
      - 16 + 16
      - modulo ``2**16``
@@ -255,7 +255,7 @@ that was read for this beam and segment at the segment's start:
 .. code-block:: text
 
    g_i'  = floor((A1_i + A2_i) / 2**(m+1))                     and g_q'
-   p'    = min(floor(E / 2**m), 65535)
+   p'    = floor(E / 2**m)
    a1    = sat12(floor(A1 / 2**(m+2)))                         each part
    a2    = sat12(floor(A2 / 2**(m+2)))
    X     = a2_q*a1_i - a2_i*a1_q
@@ -272,11 +272,11 @@ error in one pass, between 0.39 and 0.77, so the loop settles without
 overshoot. A factor of 64 in place of 16 would give 1.5 to 3.1 and
 diverge.
 
-The new gain needs no saturation. A rotated sample is at most 181 in
-magnitude and a soft symbol at most 180, so ``|A1 + A2|`` is at most
-``L * 32,600`` and each gain part at most 16,300. With such gains a
-weighted sample is at most 720 per part, ``z`` at most 11,520 and an LLR at
-most 11,480, so the LLR needs no saturation either. The new word
+The new gain and power need no saturation. A rotated sample is at most
+182 in magnitude and a soft symbol at most 180, so ``|A1 + A2|`` is at most
+``L * 32,700``, each gain part at most 16,350 and the power at most 33,100.
+With such gains a weighted sample is at most 727 per part, ``z`` at most
+11,630 and an LLR at most 11,590, so the LLR needs no saturation either. The new word
 ``{p', r', g_q', g_i'}`` replaces the segment's word in the store.
 
 Block and pass schedule
@@ -337,8 +337,12 @@ The sequencer holds a pass start in two cases:
   written that segment back. The last write-back of a segment lands 23
   cycles after the segment's last sample read, so the first estimate read
   of a pass must come at least 24 cycles after the previous pass's last
-  sample read. With more than one segment the previous pass's last segment
-  is a different one, and only a pass of one segment ever waits. Such a
+  sample read. When the previous pass had more than one segment, its last
+  segment is a different one and no wait is needed. The sequencer waits
+  whenever the previous pass or the new one has a single segment, which
+  covers a change of segment length between blocks at the cost of at most
+  20 cycles at that change. In steady streaming only passes of one segment
+  wait. Such a
   pass takes 1,048 cycles.
 
 Throughput
@@ -508,9 +512,9 @@ transition out of it fires.
    * - ``SLOT``
      - reads one entry every four cycles
 
-A pass may start when the write buffer that it would use is not being
-drained and, for a pass of one segment, at least 24 cycles have passed since
-the previous pass's last sample read. A block may start when a bank is full
+A pass may start when the write buffer that it would use is not busy and,
+when this pass or the previous one has a single segment, at least 24 cycles
+have passed since the previous pass's last sample read. A block may start when a bank is full
 and a pass may start. "End of segment" is the last cycle of the slot of a
 segment's last entry, and "end of pass" is the last cycle of entry 255's
 slot. The write buffer register is set to 1 by T1 and toggles at every pass

@@ -83,7 +83,8 @@ def update_estimate(held, a1, a2, energy, seg_len_log2):
     gain_i = (a1[0] + a2[0]) >> (m + 1)
     gain_q = (a1[1] + a2[1]) >> (m + 1)
     assert sat(gain_i, 16) == gain_i and sat(gain_q, 16) == gain_q, "gain beyond 16 bits"
-    power = min(energy >> m, 65535)
+    power = energy >> m
+    assert power < 1 << 16, "power beyond 16 bits"
 
     # Measure the phase turned between the halves
     a1i, a1q = (sat(v >> (m + 2), 12) for v in a1)

@@ -122,14 +122,19 @@ class UpdateTest(unittest.TestCase):
         self.assertEqual(new.power, 2000)
         self.assertEqual(new.rate, 100 + 488)
 
-    def test_gain_floor_and_power_saturation(self):
+    def test_gain_floor_and_power_bound(self):
         held = Estimate(gain_i=0, gain_q=0, rate=0, power=0)
-        new = update_estimate(held, [-1, 260_000], [0, 260_000], energy=(1 << 26) - 1,
+        new = update_estimate(held, [-1, 260_000], [0, 260_000], energy=16 * 33_100,
                               seg_len_log2=4)
         self.assertEqual(new.gain_i, -1)
         self.assertEqual(new.gain_q, 16250)
-        self.assertEqual(new.power, 65535)
+        self.assertEqual(new.power, 33_100)
         self.assertEqual(new.rate, -2047)
+
+    def test_power_beyond_bound_is_refused(self):
+        held = Estimate(gain_i=0, gain_q=0, rate=0, power=0)
+        with self.assertRaises(AssertionError):
+            update_estimate(held, [0, 0], [0, 0], energy=(1 << 26) - 1, seg_len_log2=4)
 
     def test_gain_beyond_bound_is_refused(self):
         held = Estimate(gain_i=0, gain_q=0, rate=0, power=0)
