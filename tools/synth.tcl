@@ -1,0 +1,104 @@
+# Dewberry synthesis
+
+set top dewberry
+set out $::env(SYNTH_DIR)
+set sdc $::env(SYNTH_SDC)
+set files $::env(RTL_FILES)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+file mkdir $out
+set_thread_count $::env(SYNTH_THREADS)
+puts "synth: $top from [llength $files] files, $::env(SYNTH_THREADS) threads, into $out"
+
+# Read the slow corner, standard cells first so that they set the units
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Read the layout views for the wire estimate
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# Bar physical cells, and scan flops, which the scan step places itself
+set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_sdf*}
+
+# Keep every register of the RTL with its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -off
+
+# Keep module paths in cell names, so that layout finds each unit by prefix
+set_keep_hierarchy -all -across
+
+# Read the design and the functional constraints
+read_rtl -top $top {*}$files
+read_sdc -read_dir /opt/signoff $sdc
+
+# Keep the instantiated clock gates, even where one is always enabled
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+puts "synth: [llength $clock_gates] clock gates kept"
+set_dont_touch $clock_gates
+
+# Build
+puts "synth: mapping"
+synthesize -effort high -stages $out/stages
+
+# Write the netlist and register record
+write_netlist -flat -paths $out/$top.v
+write_register_record -flat $out/registers.tsv
+
+# Report results and the worst paths
+report_results > $out/results.txt
+report_design_area >> $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 40 -format end > $out/paths.txt
+report_checks -path_count 5 >> $out/paths.txt
+report_check_types > $out/limits.txt
+report_cell_usage -flat > $out/cell_usage.txt
+
+# Count cells and area per top-level unit from the written netlist
+set cell_area {}
+foreach lib_cell [get_lib_cells *] {
+    dict set cell_area [get_name $lib_cell] [get_property $lib_cell area]
+}
+set units {}
+set netlist [open $out/$top.v r]
+while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s+(\S+)\s+\\?([^\s(]+)\s*\(} $line -> master instance]} continue
+    if {![dict exists $cell_area $master]} continue
+    set unit [lindex [split $instance .] 0]
+    if {$unit eq $instance} {
+        set unit "(top)"
+    }
+    if {![dict exists $units $unit]} {
+        dict set units $unit {cells 0 macros 0 area 0.0}
+    }
+    if {[string match RM_* $master]} {
+        dict set units $unit macros [expr {[dict get $units $unit macros] + 1}]
+    } else {
+        dict set units $unit cells [expr {[dict get $units $unit cells] + 1}]
+        dict set units $unit area [expr {[dict get $units $unit area] + [dict get $cell_area $master]}]
+    }
+}
+close $netlist
+
+# Write the unit table
+set report [open $out/units.txt w]
+set row "%-18s %8s %7s %12s"
+puts $report [format $row unit cells macros cell_um2]
+set total {cells 0 macros 0 area 0.0}
+foreach unit [lsort [dict keys $units]] {
+    set counts [dict get $units $unit]
+    puts $report [format $row $unit [dict get $counts cells] [dict get $counts macros] [format %.1f [dict get $counts area]]]
+    foreach key {cells macros area} {
+        dict set total $key [expr {[dict get $total $key] + [dict get $counts $key]}]
+    }
+}
+puts $report [format $row total [dict get $total cells] [dict get $total macros] [format %.1f [dict get $total area]]]
+close $report
+puts "synth: [dict get $total cells] cells and [dict get $total macros] macros, by unit in $out/units.txt"

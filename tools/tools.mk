@@ -1,0 +1,31 @@
+# Tool commands, synthesis and equivalence
+
+BUILD ?= build/dewberry
+RTL_FILES ?= $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Place and route, pictures and simulation
+PNR_THREADS ?= 4
+PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+SIM = poppy sim
+
+# Synthesis
+SYNTH_THREADS ?= 4
+SYNTH_SDC ?= constraints/dewberry_func.sdc
+
+$(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) constraints/dewberry_ports.tcl tools/synth.tcl $(wildcard design.json)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	set -o pipefail; RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_DIR=$(@D) \
+	    SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= $(BUILD)/stitched.v
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth/dewberry.v
+	RTL_FILES="$(RTL_FILES)" EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(BUILD)/eqcheck \
+	    SYNTH_STAGES=$(BUILD)/synth/stages EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    tools/equiv.sh
