@@ -293,11 +293,14 @@ Resets
      - the four configuration fields to their reset values, and the AXI4-Lite channels (a transfer in progress is lost). ``BLOCK_COUNT`` and ``DROP_COUNT`` belong to the core and keep counting
      - the core, which goes on with the configuration it copied and takes the reset values at the next block start
 
-While a reset is asserted, and until its synchronizer releases it two cycles
-of its own clock after the port rises, the ports of its domain take no
-transfer: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are 0, and ``m_axis_tvalid``, ``s_axil_bvalid`` and
-``s_axil_rvalid`` are 0. The first cycle after that may carry a transfer.
+While a reset is asserted, and until its synchronizer releases it, the
+ports of its domain take no transfer: ``s_axis_tready``,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0, and
+``m_axis_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. Count the
+rising edges of the domain's clock from the port's rise. The synchronizer
+releases at the second edge, the ready output registers rise at the third,
+and the fourth edge is the first that can carry a transfer. A master that
+offers a transfer earlier simply waits for ready.
 
 A core reset that cuts a drain ends the egress stream at once, without
 ``tlast``. You see ``m_axis_tvalid`` fall and stay 0 until a later block is
