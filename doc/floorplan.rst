@@ -1,0 +1,309 @@
+Dewberry-MRC floorplan
+======================
+
+Dewberry-MRC is laid out as four lane strips stacked from north to south,
+with a west channel for the ingress, a north band for the register file and
+an east column for the combiner and the egress. The heavy traffic runs east
+and west, because only Metal5 crosses the SRAMs and it runs horizontally.
+This page derives the sizes that the layout flow in ``flow/`` uses and
+describes how you run and check it. The plan itself is in the specification
+(Dewberry-MRC specification, sections Floorplan and Power grid).
+
+Outline
+-------
+
+Utilization is the area of standard cells and macros over the core area less
+the 250 x 250 um keep-out. The outline is sized at 46% from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Macro area
+     - 1,046,378 um2
+     - eight 784.48 x 118.78, four 784.48 x 64.36 and two 416.64 x 118.78 um
+   * - Standard cell area
+     - 936,235 um2
+     - first synthesis of the whole RTL, 59,464 cells before scan
+   * - Core area
+     - 4,372,528 um2
+     - (cells + macros) / 0.46 + 62,500 um2 of keep-out
+   * - Core
+     - 2339.04 x 1871.10 um
+     - 495 rows of 3.78 um, 4873 sites of 0.48 um, 1.2501:1
+   * - Die
+     - 2386.08 x 1908.90 um
+     - margins of 23.52 um east and west, 18.90 um north and south, 1.2500:1
+   * - Utilization
+     - 45.96%
+     - after snapping to rows and sites
+
+The cell area is frozen in ``flow/settings.tcl`` (``std_cell_area_um2``), so
+the outline does not follow each new netlist. You update it once, at RTL
+freeze. The margins keep the die in the same ratio as the core, because 23.52
+is 1.245 times 18.90, and both are whole numbers of sites and rows from the
+die's corner. The core's lower-left corner therefore lies on the routing
+tracks, which the flow lays at 0.48 um across and 0.42 um upward on Metal1 to
+Metal5, the cells' own grid.
+
+Regions
+-------
+
+All positions are in um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - West channel
+     - 80 um
+     - ingress pins, packer, write bus to the lanes
+   * - North band
+     - 130.7 um
+     - AXI4-Lite, clock, reset and scan pins, register file
+   * - Lane strip
+     - 435.3 um high
+     - two sample SRAMs, a logic band of 246 to 249 um, the estimate store
+   * - Gap between the two sample SRAMs
+     - 20 um
+     - routing only
+   * - East column
+     - 669.9 um
+     - channel of 253.3 um, posterior SRAMs flush with the east edge
+   * - Combiner band
+     - 202.5 um
+     - between the two posterior SRAMs
+   * - Keep-out
+     - 250 x 250 um
+     - (2112.56, 18.90) to (2362.56, 268.90)
+
+The strips share the height below the north band equally. In each strip the
+sample SRAMs sit on top with their pins facing down into the band, and the
+estimate store is centered below the pair, mirrored so that its pins face up.
+The back of each estimate store faces the back of the next strip's sample
+SRAMs across a gap of less than a row. The east column takes all the width
+that is left, and it grows with the standard cell area. The posterior SRAMs
+face each other at the middle of the lane strips, so that lanes 1 and 2 reach
+the combiner along their own bands and lanes 0 and 3 through the channel
+west of the SRAMs. Lane 3 passes the keep-out on its west side. The egress
+logic sits between the keep-out and the lower posterior SRAM, beside the
+egress pins.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+   * - ``u_sample_buffer.u_bank0_sram0`` to ``sram3`` (lanes 0 to 3)
+     - x 103.68, y 1640.52, 1205.82, 767.34, 332.64
+     - R0
+   * - ``u_sample_buffer.u_bank1_sram0`` to ``sram3``
+     - x 908.16, same rows as bank 0
+     - R0
+   * - ``u_lane0.u_store`` to ``u_lane3.u_store``
+     - x 505.92, y 1326.78, 892.08, 457.38, 18.90
+     - MX
+   * - ``u_combiner.u_posterior0``
+     - 1945.92, 990.36
+     - R0
+   * - ``u_combiner.u_posterior1``
+     - 1945.92, 669.06
+     - MX
+
+Every macro lies on the site and row grid and is fixed. Rows are cut 10 um
+around each macro, and row pieces shorter than 30 um are dropped, so the
+narrow gaps between macros carry only wires. The flow finds the macros by
+master and takes their lane, bank or buffer from the instance name, by the
+patterns in ``flow/settings.tcl``.
+
+The keep-out holds the chip's process monitor. It has a hard placement
+blockage on the core and a routing blockage on Metal1 to TopMetal1 that runs
+out to the die's east and south edges. The rows and the power grid stop at
+its border.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Placement
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 3.78 um
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 37.8 um
+     - whole core, VDD and VSS 18.9 um apart
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 100.8 um
+     - block pins, VDD 20 um and VSS 54 um from the core's west edge
+
+The rails reach TopMetal1 through stacks at most four cuts wide, which leave
+most of the Metal2 to Metal4 tracks under each stripe free. The first VDD and
+VSS stripes both fall within the west channel's rows. Over each SRAM the
+Metal5 stripes start 12 um from the macro's own lower edge, so that a VDD
+stripe crosses both the ``VDD!`` pins and the ``VDDARRAY!`` pins, which cover
+only 18.9 um of the estimate store, in either orientation. ``VDD!`` and
+``VDDARRAY!`` join VDD, ``VSS!`` joins VSS. Nothing is drawn on TopMetal2,
+where the chip's grid joins the TopMetal1 pins.
+
+The grid was sized for 150 mW at 1.2 V, the upper end of the expected 50 to
+150 mW, of which the SRAMs take some 9 mW each at full rate. The rails carry
+little, because a rail between two stacks 100.8 um apart drops less than
+0.1 mV. On the placed block, with every net toggling at 15% (102 mW at the
+slow corner), the static drop from the TopMetal1 pins was 0.52% on VDD and
+0.59% on VSS, and 0.56% and 0.91% at 30% (151 mW), against the limit of 3%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``s_axis_*``
+     - west
+     - Metal3
+   * - ``m_axis_*``
+     - east, 30 um above the keep-out to the lower posterior SRAM
+     - Metal3
+   * - ``s_axil_*``, ``rst_n``, ``axil_rst_n``, ``scan_*``
+     - north
+     - Metal4
+   * - ``clk``, ``axil_clk``
+     - north, 20 um apart at the middle of the edge
+     - Metal4
+   * - ``VDD``, ``VSS``
+     - TopMetal1 stripes
+     - TopMetal1
+
+The pins are placed once at the floorplan and again after a first global
+placement without them, so that each lands beside its logic within its edge.
+
+Scan
+----
+
+Every flop is swapped for its scan twin before the power grid, with ``SCE``
+on ``scan_en``. After global placement the flops are cut by x into eight
+upright slabs of equal count. Each chain runs south through the west half
+of its slab and back north through the east half, so that it starts and ends
+near its pins. The register file's flops (``axil_clk``) head the chains of
+the slabs nearest to them, and each such chain passes to the core's flops
+through a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high),
+which is transparent while ``axil_clk`` is low. A synchronizer's first stage
+never ends a chain. Each ``scan_out`` is driven by an AND of ``scan_mode``
+and the chain's last ``Q``.
+
+The stage writes ``stitched.v`` and ``scan_chains.txt``, which lists one
+element per line: chain, position, clock, kind (``flop`` or ``lockup``) and
+instance. Positions count from ``scan_in``.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/dewberry/``
+     - Time
+   * - ``make floorplan``
+     - ``1_floorplan.odb`` and ``.def``, ``reports/floorplan.txt``
+     - 1 s
+   * - ``make scan_replace``
+     - ``2_scan_replaced``
+     - 1 s
+   * - ``make power_grid``
+     - ``3_power_grid``
+     - 1 s
+   * - ``make global_place``
+     - ``4_global_place``
+     - 14 s
+   * - ``make scan_stitch``
+     - ``5_scan_stitched``, ``stitched.v``, ``scan_chains.txt``
+     - 1 s
+   * - ``make place``
+     - ``6_placed``, timing in ``reports/place_*.txt``
+     - 2 s
+   * - ``make picture``
+     - ``pictures/6_placed.png`` and ``6_placed_grid.png``
+     - 3 s
+
+Synthesis takes about 20 s more. Each stage runs again only when the content
+of its inputs changes: its ``.key`` file holds their hashes. The stage logs
+are in ``logs/`` and the run times in ``reports/*.seconds``.
+
+``make place`` times the placed design at the slow corner with the
+functional constraints and wires estimated from placement.
+``reports/place_units.txt`` lists the worst path for each pair of start and
+end unit.
+
+Checks
+------
+
+``make ci-flow`` runs synthesis through scan stitching and then two checks.
+``flow/check_design.tcl`` fails on a constraint pattern that matches
+nothing, an endpoint that no mode constrains, a macro that is loose, turned,
+off the grid, outside the core or overlapping another, and a supply pin that
+is open or not reached by the grid. The functional mode cuts the chain inputs
+on purpose, so an endpoint counts only if the shift mode leaves it
+unconstrained too.
+
+``scripts/check_floorplan.py`` (``make check-floorplan``) holds the layout and
+the settings to the targets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Tolerance
+   * - Utilization 46% at the floorplan
+     - 0.5 points
+   * - Core and die 1.25:1
+     - 0.1%
+   * - Keep-out free of cells, rows, pins and wires, blocked for placement and on Metal1 to TopMetal1
+     - none
+   * - Pins on their edges, egress north of the keep-out, clocks within 50 um of the north edge's middle
+     - none
+   * - Sample SRAMs R0, estimate stores MX, posterior SRAMs facing each other
+     - none
+   * - Supply wires on Metal1, Metal5 and TopMetal1 only, signals on Metal1 to Metal5
+     - none
+   * - Eight chains, every flop on one, lengths apart
+     - one flop
+   * - Clock domains crossed only through a lockup latch of the launching clock
+     - none
+   * - No chain ending on a synchronizer's first stage
+     - none
+
+To see it fail, move a pin in a copy of the placed DEF and check the copy:
+
+.. code-block:: sh
+
+   mkdir -p build/faults
+   sed '/^    - s_axis_tdata\[0\] + NET/,/PLACED/ s/PLACED ( [0-9-]* [0-9-]* )/PLACED ( 100000 0 )/' \
+       build/dewberry/6_placed.def > build/faults/moved_pin.def
+   make check-floorplan PLACED_DEF=build/faults/moved_pin.def
+
+It reports ``pin s_axis_tdata[0] is on the south edge, not west`` and exits
+with 1.
