@@ -8,6 +8,8 @@ RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json;print(
 BUILD ?= build/dewberry
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+.DEFAULT_GOAL := all
+include ci.mk
 
 NETLIST ?= $(BUILD)/synth/dewberry.v
 SDC ?= constraints/dewberry_func.sdc

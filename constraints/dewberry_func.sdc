@@ -36,15 +36,15 @@ set_output_delay {*}$outside -max 3.6 $egress_outputs
 set_output_delay {*}$outside -min 0.0 $egress_outputs
 
 # Scan
-# The chain inputs reach flops only once layout has stitched the chains. The
-# chain outputs are held at 0 by scan_mode and need no delay.
+# The chain inputs are static outside test, and reach flops only once layout
+# has stitched the chains. A scan flop never takes SCD while scan_en is 0,
+# but the timer keeps that check, so each chain input is bounded like an
+# asynchronous input rather than cut. The chain outputs are held at 0 by
+# scan_mode and need no delay.
 set chain_heads [get_fanout -from $scan_inputs -endpoints_only]
 if {[llength $chain_heads]} {
-    set_input_delay {*}$outside -max 10.0 $scan_inputs
-    set_input_delay {*}$outside -min 0.0 $scan_inputs
-    # A scan flop never takes SCD while scan_en is 0, yet the timer keeps
-    # that setup check, so the chain inputs are cut in this mode.
-    set_false_path -from $scan_inputs
+    set_max_delay 7.25 -ignore_clock_latency -from $scan_inputs
+    set_false_path -hold -from $scan_inputs
 }
 
 # AXI4-Lite

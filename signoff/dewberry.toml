@@ -41,6 +41,12 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers to the ports, which are held inactive while shifting"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "the chain inputs are held static by the chip outside scan test"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
