@@ -409,9 +409,12 @@ write. The write buffer is read at ``t+13`` for the add, and the next entry
 of the same symbol reads at ``t+17``, after the write, so no bypass is
 needed. The read buffer is read at ``t+11`` for the soft symbol.
 
-The soft symbol of an entry is valid at every lane's input in cycles
-``t+15`` to ``t+18``. Each lane delays its rotated samples by ten cycles to
-meet it, correlates beam ``j`` in cycle ``t+15+j``, and has its
+The soft symbol of an entry leaves the combiner's register in cycles
+``t+14`` to ``t+17``, and each lane registers it again beside its
+correlator, where it is valid in cycles ``t+15`` to ``t+18``. The second
+register is there because one register cannot reach the correlators of all
+four lane strips in one cycle. Each lane delays its rotated samples by ten
+cycles to meet it, correlates beam ``j`` in cycle ``t+15+j``, and has its
 accumulators updated by ``t+17+j``. The estimate update takes four more
 stages, so beam ``j``'s new word is written at the end of cycle
 ``t_last+20+j``, where ``t_last`` is the segment's last sample read.
@@ -465,8 +468,8 @@ buffer or combiner, and ``sum_i`` and ``sum_q`` leave from a register.
    * - ``soft_i``, ``soft_q``
      - in
      - 8 each
-     - ``t+15`` to ``t+18``
-     - soft symbol of the entry
+     - ``t+14`` to ``t+17``
+     - soft symbol of the entry, registered again inside the lane
    * - ``sum_valid``, ``sum_i``, ``sum_q``
      - out
      - 1, 16, 16

@@ -77,8 +77,6 @@ module dwb_combiner (
   logic [15:0]              sum1_q;
   logic [31:0]              new_posterior;
 
-  logic [7:0]               soft_pre_i_q;
-  logic [7:0]               soft_pre_q_q;
   logic [7:0]               soft_i_q;
   logic [7:0]               soft_q_q;
 
@@ -203,22 +201,20 @@ module dwb_combiner (
 
   // Form the soft symbol
   // Pass 1 takes the hard decision of the entry's own combined value, later passes
-  // the clamped posterior that the previous pass left in the read buffer.
+  // the clamped posterior that the previous pass left in the read buffer. Each
+  // lane registers the symbol again at its own input, because one register here
+  // cannot reach the correlators of all four lane strips in one cycle.
   assign previous_posterior = tag_write_q.write_buffer ? capture_q[0] : capture_q[1];
 
   always_ff @(posedge clk) begin
     if (valid_line_q[13]) begin
       if (tag_write_q.first_pass) begin
-        soft_pre_i_q <= combined_i_q[17] ? 8'h81 : 8'h7F;
-        soft_pre_q_q <= combined_q_q[17] ? 8'h81 : 8'h7F;
+        soft_i_q <= combined_i_q[17] ? 8'h81 : 8'h7F;
+        soft_q_q <= combined_q_q[17] ? 8'h81 : 8'h7F;
       end else begin
-        soft_pre_i_q <= clamp_soft(previous_posterior[15:0]);
-        soft_pre_q_q <= clamp_soft(previous_posterior[31:16]);
+        soft_i_q <= clamp_soft(previous_posterior[15:0]);
+        soft_q_q <= clamp_soft(previous_posterior[31:16]);
       end
-    end
-    if (valid_line_q[14]) begin
-      soft_i_q <= soft_pre_i_q;
-      soft_q_q <= soft_pre_q_q;
     end
   end
 

@@ -216,9 +216,13 @@ module dwb_lane #(
       sum_valid <= tag_valid[SUM] && tag_beam[SUM] == 2'd3;
   end
 
+  // register the soft symbols beside the correlator
+  always_ff @(posedge clk) begin
+    soft_symbol_i <= soft_i;
+    soft_symbol_q <= soft_q;
+  end
+
   // correlate against the soft symbols
-  assign soft_symbol_i = soft_i;
-  assign soft_symbol_q = soft_q;
 
   dwb_correlator u_correlator (
     .clk              (clk),
