@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+Dewberry-MRC is one hard block, ``dewberry``, with its supply pins on
+TopMetal1 and its signal pins on the die edge. These notes give what you
+need to place it in the chip, connect it and time it at the top level.
+
+Views
+-----
+
+``make`` builds the views that the chip takes from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - merged layout of the block, with the kit's cell and SRAM layouts
+   * - LEF
+     - abstract with pins, obstructions on Metal1 to TopMetal1, and the keep-out
+   * - Liberty
+     - timing view at the slow, typical and fast corners, each written in a session of its own
+   * - Verilog netlist
+     - final netlist with scan chains
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - the ``func`` and ``shift`` constraints of the block
+
+The README states which of these exist for the current revision and which
+sign-off checks they passed.
+
+Outline and keep-out
+--------------------
+
+The die is a rectangle of 1.25:1. Its southeast corner holds a keep-out of
+250 x 250 um, measured from the core's south and east edges, which is a
+placement and routing blockage on every layer that the block uses. It is
+there for the chip's process monitor, which the top level placed first. The
+block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over
+the whole block, keep-out included.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ingress stream ``s_axis_*``
+   * - East, north of the keep-out
+     - egress stream ``m_axis_*``
+   * - North
+     - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``, AXI4-Lite ``s_axil_*``, scan ``scan_*``
+
+The beamformer abuts the west edge, so the ingress budget is 2.9 ns in and
+out. The decoder sits across the die, so the egress budget is 3.6 ns and the
+egress outputs are timed with a load of 30 fF. Every budget counts from the
+mean clock arrival at the block's port registers.
+
+Clocks and resets
+-----------------
+
+``axil_clk`` must come from the chip's divide-by-two of ``clk``, with its
+rising edges aligned to every other ``clk`` edge. The block times every path
+between the two clocks as an ordinary single-cycle path and has no
+synchronizer between them, so a skew between the two clock ports at the
+block's boundary eats directly into those paths. Balance them at the top.
+
+Both resets are active low and asynchronous at the pins. The minimum
+lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``axil_clk`` cycles for
+``axil_rst_n`` (interface page, section Resets).
+
+Scan
+----
+
+In scan shift, drive ``scan_en`` and ``scan_mode`` to 1 and both clock ports
+with the same 25 MHz scan clock in phase, and hold both resets inactive.
+The 8 chains run from ``scan_in[k]`` to ``scan_out[k]`` with 1,190 or 1,191
+flops each. Chain 5 starts in the ``axil_clk`` domain and passes a lockup
+latch before it enters the ``clk`` domain. The scan outputs are 0 whenever
+``scan_mode`` is 0. The SRAMs' BIST ports are tied off inside the block.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are vertical TopMetal1 stripes. Connect
+the chip's TopMetal2 grid to every one of them. The block's static IR-drop
+limit is 3% of the supply on each rail, measured from its TopMetal1 pins.
+The drop in the chip's grid above those pins is not part of that figure and
+belongs to the chip's own budget, so the two add at the cells.
