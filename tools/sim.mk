@@ -1,0 +1,15 @@
+# Simulator runs of the project's own checks
+
+SIM ?= poppy sim
+SIM_THREADS ?= 4
+SIM_TIMEOUT_S ?= 900
+
+# Kit models of the standard cells and SRAM macros
+SIM_CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_SRAMS := core_behavioral_bm_bist 256x64_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist
+SIM_KIT_MODELS := $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v \
+	$(foreach sram,$(SIM_SRAMS),$(SIM_SRAM_DIR)/RM_IHPSG13_1P_$(sram).v)
+
+# Four-state run from X with the models' timing off; the top module follows
+SIM_FOUR_STATE = $(SIM) -nospecify --threads $(SIM_THREADS) --top
