@@ -366,8 +366,9 @@ module dewberry_tb;
     if ((core_armed || axil_armed) && scan_out !== 8'h00) fail($sformatf("scan_out is %02h in functional mode", scan_out));
 
     if (core_armed) begin
-      // Core domain in reset and until its synchronizer releases
-      if (!rst_n) core_quiet = 2;
+      // Core domain in reset and up to the third edge after the port rises,
+      // where the synchronizer has released and the ready registers rise
+      if (!rst_n) core_quiet = 3;
       if (!rst_n || core_quiet > 0) begin
         if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
           fail($sformatf("core domain in reset: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
@@ -395,7 +396,7 @@ module dewberry_tb;
 
     // AXI4-Lite, before each rising axil_clk edge
     if (axil_armed && axil_clk == 1'b0) begin
-      if (!axil_rst_n) axil_quiet = 2;
+      if (!axil_rst_n) axil_quiet = 3;
       if (!axil_rst_n || axil_quiet > 0) begin
         if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
           fail($sformatf("AXI4-Lite in reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axil_awready,
