@@ -64,6 +64,7 @@
       "+test=configs +seed=1",
       "+test=seg256",
       "+test=framing",
+      "+test=powers",
       "+test=stall +seed=2",
       "+test=idle",
       "+test=registers",

@@ -2,6 +2,8 @@
 """Dewberry-MRC test case generator"""
 
 import argparse
+import cmath
+import math
 import sys
 import tempfile
 import time
@@ -154,6 +156,24 @@ def framing():
     return case
 
 
+def powers():
+    # Give each beam of a lane its own octave of segment power, and turn the
+    # octaves by four beams each block, so that every lane holds powers of
+    # every octave from 0 to 14 in a pass that later passes can show. The
+    # reset word gives octave 15, so each lane starts with strong beams.
+    gains = [0] * 16
+    dopplers = [40.0 if beam % 2 else -40.0 for beam in range(16)]
+    case = Case("powers", Channel(307, gains, dopplers, amplitude=32.0, noise=0.4))
+    case.configure(Config(pass_count=3, seg_len_log2=4, repeat_log2=2, noise_scale=8))
+    for block in range(4):
+        for beam in range(16):
+            octave = (beam % 4 + 12 - 4 * block + 4 * (beam // 4)) % 16
+            level = 0.0 if octave == 0 else math.sqrt(2 ** (octave - 1)) / 32.0
+            case.channel.gains[beam] = cmath.rect(level, 0.7 * beam)
+        case.good_block()
+    return case
+
+
 def short():
     case = Case("short", Channel.random(305))
     case.configure(Config(pass_count=1, repeat_log2=8))
@@ -169,7 +189,7 @@ def reset_after():
     return case
 
 
-GENERATORS = (workload, configs, seg256, framing, short, reset_after)
+GENERATORS = (workload, configs, seg256, framing, powers, short, reset_after)
 
 
 def generate(folder):

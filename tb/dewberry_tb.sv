@@ -929,6 +929,14 @@ module dewberry_tb;
     check_interval(0, int'(config_value[3:0]) * 1048, interval);
   endtask
 
+  task automatic run_powers();
+    watchdog = 30000;
+    load_case("powers");
+    reset_both(8, 4);
+    begin_case(0, 0);
+    finish_case(0);
+  endtask
+
   task automatic run_framing();
     watchdog = 80000;
     load_case("framing");
@@ -1459,6 +1467,7 @@ module dewberry_tb;
       "configs":     run_configs();
       "seg256":      run_seg256();
       "framing":     run_framing();
+      "powers":      run_powers();
       "stall":       run_stall();
       "idle":        run_idle();
       "registers":   run_registers();
