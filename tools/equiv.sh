@@ -4,11 +4,24 @@ set -euo pipefail
 
 top=dewberry
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# Find each view in the platform first and in the kit second, as layout does
+view() {
+    local folder
+    for folder in "$FLOW_HOME/platforms/ihp-sg13g2" "$kit/sg13g2_stdcell" "$kit/sg13g2_sram"; do
+        if [ -e "$folder/$1" ]; then
+            echo "$folder/$1"
+            return
+        fi
+    done
+    echo "equiv: no view $1 in the platform or the kit" >&2
+    exit 1
+}
 libs=(
-    "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
-    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
-    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+    "$(view lib/sg13g2_stdcell_slow_1p08V_125C.lib)"
+    "$(view lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib)"
+    "$(view lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib)"
+    "$(view lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)"
 )
 netlist=$(realpath "$EQUIV_NETLIST")
 

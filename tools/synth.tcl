@@ -10,17 +10,29 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 puts "synth: $top from [llength $files] files, $::env(SYNTH_THREADS) threads, into $out"
 
+# Find each view in the platform first and in the kit second, as layout does
+set view_folders [list $::env(FLOW_HOME)/platforms/ihp-sg13g2 $kit/sg13g2_stdcell $kit/sg13g2_sram]
+proc view {pattern} {
+    foreach folder $::view_folders {
+        set found [lsort [glob -nocomplain $folder/$pattern]]
+        if {[llength $found]} {
+            return [lindex $found 0]
+        }
+    }
+    error "no view $pattern in the platform or the kit"
+}
+
 # Read the slow corner, standard cells first so that they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [view lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty [view lib/${macro}_slow_1p08V_125C.lib]
 }
 
 # Read the layout views for the wire estimate
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef [view lef/sg13g2_tech.lef]
+read_lef [view lef/sg13g2_stdcell.lef]
 foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_lef [view lef/$macro.lef]
 }
 
 # Bar physical cells, and scan flops, which the scan step places itself
@@ -38,6 +50,9 @@ set_keep_hierarchy -all -across
 # Read the design and the functional constraints
 read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff $sdc
+foreach margins $::env(SYNTH_MARGINS) {
+    read_sdc $margins
+}
 
 # Keep the instantiated clock gates, even where one is always enabled
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]

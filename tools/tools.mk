@@ -12,11 +12,12 @@ SIM = poppy sim
 # Synthesis
 SYNTH_THREADS ?= 4
 SYNTH_SDC ?= constraints/dewberry_func.sdc
+SYNTH_MARGINS ?= $(wildcard constraints/dewberry_margins.sdc)
 
-$(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) constraints/dewberry_ports.tcl tools/synth.tcl $(wildcard design.json)
+$(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_MARGINS) constraints/dewberry_ports.tcl tools/synth.tcl $(wildcard design.json)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	set -o pipefail; RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_DIR=$(@D) \
+	set -o pipefail; RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_MARGINS="$(SYNTH_MARGINS)" SYNTH_DIR=$(@D) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
 # Equivalence of the last netlist of the flow with the RTL
