@@ -10,17 +10,20 @@ TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 .DEFAULT_GOAL := all
 include ci.mk
+include tests/checks.mk
 
 NETLIST ?= $(BUILD)/synth/dewberry.v
 SDC ?= constraints/dewberry_func.sdc
 SHIFT_SDC ?= constraints/dewberry_shift.sdc
-export BUILD NETLIST SDC SHIFT_SDC
+MARGINS_SDC ?= constraints/dewberry_margins.sdc
+export BUILD NETLIST SDC SHIFT_SDC MARGINS_SDC
+TIMING := $(SDC) $(MARGINS_SDC)
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan scan_replace power_grid global_place scan_stitch detail_place place \
-	check-floorplan check-design ci-flow picture cts route gds signoff FORCE
+	check-floorplan check-design ci-flow picture cts global_route detail_route route finish final gds signoff FORCE
 
 all: place
 
@@ -35,12 +38,12 @@ $(BUILD)/$(2).key: $(3) flow/$(1).tcl $(FLOW_COMMON) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).key
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "flow: $(1) started"
 	@start=$$$$(date +%s); \
-	$(PNR) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
+	/usr/bin/time -f %M -o $(BUILD)/reports/$(1).kbytes $(PNR) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
-	echo "flow: $(1) took $$$$seconds s"; \
+	echo "flow: $(1) took $$$$seconds s and $$$$(( $$$$(cat $(BUILD)/reports/$(1).kbytes) / 1024 )) MB"; \
 	echo $$$$seconds > $(BUILD)/reports/$(1).seconds
 
 $(1): $(BUILD)/$(2).odb
@@ -49,9 +52,15 @@ endef
 $(eval $(call stage,floorplan,1_floorplan,$(NETLIST) flow/pins.tcl))
 $(eval $(call stage,scan_replace,2_scan_replaced,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,power_grid,3_power_grid,$(BUILD)/2_scan_replaced.odb))
-$(eval $(call stage,global_place,4_global_place,$(BUILD)/3_power_grid.odb $(SDC) flow/pins.tcl))
-$(eval $(call stage,scan_stitch,5_scan_stitched,$(BUILD)/4_global_place.odb $(SDC)))
-$(eval $(call stage,detail_place,6_placed,$(BUILD)/5_scan_stitched.odb $(SDC)))
+$(eval $(call stage,global_place,4_global_place,$(BUILD)/3_power_grid.odb $(TIMING) flow/pins.tcl))
+$(eval $(call stage,scan_stitch,5_scan_stitched,$(BUILD)/4_global_place.odb $(TIMING)))
+$(eval $(call stage,detail_place,6_placed,$(BUILD)/5_scan_stitched.odb $(TIMING)))
+$(eval $(call stage,cts,7_cts,$(BUILD)/6_placed.odb $(TIMING) $(SHIFT_SDC)))
+$(eval $(call stage,global_route,8_global_route,$(BUILD)/7_cts.odb $(TIMING) $(SHIFT_SDC)))
+$(eval $(call stage,detail_route,9_route,$(BUILD)/8_global_route.odb $(TIMING)))
+$(eval $(call stage,finish,final,$(BUILD)/9_route.odb $(TIMING)))
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(BUILD)/stitched.v $(BUILD)/scan_chains.txt: $(BUILD)/5_scan_stitched.odb
 
@@ -76,6 +85,51 @@ ci-flow: synth $(BUILD)/stitched.v check-design
 picture: $(BUILD)/6_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_placed $(OPENROAD) flow/picture.tcl
 
-# Later stages
-cts route gds signoff:
-	@echo "$@: this stage of the layout is not written yet" >&2; exit 1
+route: detail_route
+
+final: $(BUILD)/final.def $(BUILD)/final.v
+
+# GDS
+# The kit's cell and SRAM layouts are merged into the routed DEF. Views are
+# taken from the platform first and from the kit's SRAM folder second.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM)/$(1) $(SRAM_KIT)/$(1)))
+STREAM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(call view,lef/$(macro).lef))
+STREAM_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call view,gds/$(macro).gds))
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/final.gds.key: $(BUILD)/final.def scripts/stream_gds.py FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/final.gds: $(BUILD)/final.gds.key
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "flow: stream started"
+	@start=$$(date +%s); \
+	/usr/bin/time -f %M -o $(BUILD)/reports/stream.kbytes $(LAYOUT_PYTHON) scripts/stream_gds.py \
+	    --def $(BUILD)/final.def --top dewberry --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --out $@ 2>&1 | tee $(LOGS)/stream.log; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "flow: stream took $$seconds s and $$(( $$(cat $(BUILD)/reports/stream.kbytes) / 1024 )) MB"; \
+	echo $$seconds > $(BUILD)/reports/stream.seconds
+
+gds: $(BUILD)/final.gds
+
+# Sign-off
+# Every check of the sign-off configuration runs on the streamed layout,
+# then each of the project's own checks. A failure of either fails the target.
+SIGNOFF_CONFIG ?= signoff/dewberry.toml
+SIGNOFF_OUT ?= build/signoff_full
+OWN_CHECKS ?= check-floorplan scan-shift-final xcheck clock-report margin-check
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: own check $$check"; \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -76,3 +76,36 @@ set reset_pins {rst_n axil_rst_n}
 # Placement
 set place_density 0.80
 set routing_layers Metal2-Metal5
+
+# Clock tree
+# The cells' Liberty limits every net, clocks too, to a fanout of 8.
+set clock_max_fanout 8
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 150.0
+set cts_max_skew 0.15
+set port_buffer sg13g2_buf_4
+
+# Timing repair
+# The SRAMs' clock pins get 0.1 ns more hold uncertainty than the registers
+# during repair, because their hold at the fast corner is near 1 ns and the
+# routed wires come out faster than estimated.
+set hold_margin 0.03
+set sram_hold_extra 0.10
+set setup_margin 0.05
+
+# Setup is repaired at global route with 0.3 ns in hand, because the lane
+# weight stage lost 0.26 ns from the global routes to sign-off's extraction.
+set route_setup_margin 0.3
+
+# Routing
+set routing_threads 8
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_iterations 5
+
+# Finish
+# Decap cells break the Metal1 spacing rule M1.b, so only plain fill is used.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

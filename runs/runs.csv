@@ -1,3 +1,7 @@
 run,date,commit,stage reached,WNS (ns),TNS (ns),worst hold (ns),overflow,DRC count,cell area (um2),note
 synth-1,2026-12-25,0359e54,synthesis,,,,,,933514,first synthesis at LANES = 4: 59245 cells and 14 macros; slacks by ideal clocks and fan-out wires only
 place-1,2026-12-25,4b39da8,detailed placement,0.239,0.000,,,,936235,slow corner with placement parasitics; target density 0.80 after repair_design
+route-1,2026-12-25,c075b68,GDS,0.314,0.000,0.026,0,0,,first route; sign-off timing groups failed port_buffers on 58 ports; cell area not recorded
+route-2,2026-12-25,c075b68,GDS,0.254,0.000,0.053,0,0,1211320,buffer_ports added; port_buffers still failed on 6 scan_out ports
+route-3,2026-12-25,c075b68,GDS,0.151,0.000,0.053,0,0,1213598,scan_out buffered; net scan_lockup_tie_5 clashed with its cell name; weight stage 0.779 ns at sign-off; full sign-off stopped
+route-4,2026-12-25,c075b68,GDS,0.299,0.000,0.053,0,0,1214380,setup repaired with 0.3 ns in hand at global route; full sign-off: drc lvs routing slack pass; structure crossings record fail on configuration entries

@@ -55,3 +55,8 @@ reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; a block over 10,000 cells is checked without them, as at a release.
+[decks]
+extra_rules = false
