@@ -660,6 +660,19 @@ Clock gates (``sg13g2_slgcp_1``, with the test enable from ``scan_en``) sit
 on each lane's held estimate registers, on each sample bank and on each
 estimate store.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree, built through the clock gates, with the SRAM
+clock pins on the register tree so that read data meets its capture
+registers. The arrivals of one tree at its register and macro clock pins
+must spread by no more than 0.725 ns (a tenth of the ``clk`` period) at
+every corner. Because every path between the two clocks is a single-cycle
+path, the mean insertion delays of the two trees must lie within 0.3625 ns
+(a twentieth of the period) of each other, or those paths lose the
+difference to setup on one side and need hold buffers on the other. The
+project's own clock report measures both on the final layout.
+
 Floorplan
 ---------
 

@@ -7,12 +7,15 @@ include $(SIM_MK)
 
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist
+.PHONY: scan-shift scan-shift-final xcheck xcheck-rtl xcheck-netlist
 
 # Scan shift through every chain of the stitched netlist, or of the routed one
 # with SCAN_NETLIST=$(BUILD)/final.v
 SCAN_NETLIST ?= $(BUILD)/stitched.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+scan-shift-final:
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 
 scan-shift:
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
@@ -33,3 +36,35 @@ xcheck-rtl:
 xcheck-netlist:
 	python3 scripts/sim_check.py --log $(CHECK_DIR)/xcheck_netlist.log --pass-line "XCHECK PASS" \
 	    --timeout $(SIM_TIMEOUT_S) -- $(SIM_FOUR_STATE) xcheck_tb tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(SIM_KIT_MODELS)
+
+# Clock insertion and spread of both trees at every corner of the final
+# layout, on the parasitics that the sign-off run extracted
+CLOCK_SPEF_DIR ?= build/signoff_full/parasitics
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_SKEW_LIMIT_NS ?= 0.725
+CLOCK_GAP_LIMIT_NS ?= 0.3625
+
+.PHONY: clock-report $(addprefix clock-report-,$(CLOCK_CORNERS))
+
+clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+
+$(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
+	@mkdir -p $(CHECK_DIR)
+	BUILD=$(BUILD) SDC=constraints/dewberry_func.sdc FINAL_CORNER=$* FINAL_SPEF=$(CLOCK_SPEF_DIR)/$*.spef \
+	    CLOCK_REPORT=$(CHECK_DIR)/clock_$*.txt CLOCK_SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
+	    CLOCK_GAP_LIMIT_NS=$(CLOCK_GAP_LIMIT_NS) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/clock_$*.log; exit 1; }
+	@cat $(CHECK_DIR)/clock_$*.txt
+
+# Setup slack kept on the lane weight and posterior add stages, at the slow
+# corner of the final layout with the sign-off parasitics
+.PHONY: margin-check
+
+margin-check:
+	@mkdir -p $(CHECK_DIR)
+	BUILD=$(BUILD) SDC=constraints/dewberry_func.sdc FINAL_CORNER=slow_1p08V_125C \
+	    FINAL_SPEF=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef MARGIN_REPORT=$(CHECK_DIR)/margins.txt \
+	    $(OPENROAD) scripts/margin_check.tcl > $(CHECK_DIR)/margins.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/margins.log; exit 1; }
+	@cat $(CHECK_DIR)/margins.txt

@@ -1,0 +1,37 @@
+# Stage margin check
+
+source [file join [file dirname [info script]] load_final.tcl]
+set report $::env(MARGIN_REPORT)
+
+# Find the endpoints of the two stages that keep room for later changes
+set weight_cells [get_cells -quiet {u_lane*.u_weight.high_* u_lane*.u_weight.low_*}]
+set weight [get_pins -quiet -of_objects $weight_cells -filter "direction == input && name == D"]
+set posterior [get_pins -quiet {u_combiner.u_posterior*.u_macro/A_DIN[*]}]
+
+set out [open $report w]
+set failed 0
+foreach {name pins needed} [list weight $weight 0.8 posterior_add $posterior 1.5] {
+    if {[llength $pins] == 0} {
+        puts "margin: FAIL no endpoints for the $name stage"
+        exit 1
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts "margin: FAIL no timed path into the $name stage"
+        exit 1
+    }
+    set slack [get_property $path slack]
+    set verdict [expr {$slack >= $needed ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    puts $out [format "%-14s %s %7.3f ns, needed %.1f ns, %d endpoints, %s -> %s" $name $verdict $slack $needed \
+        [llength $pins] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
+puts [exec cat $report]
+if {$failed} {
+    puts "margin: FAIL at $corner"
+    exit 1
+}
+puts "margin: PASS at $corner"
