@@ -41,11 +41,15 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers to the ports, which are held inactive while shifting"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "the chain inputs are held static by the chip outside scan test"
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 5 passes from the axil_clk domain into the clk domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "register addresses are word addresses, and the interface ignores address bits 1:0"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
