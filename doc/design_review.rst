@@ -45,7 +45,7 @@ that covers it. The covered-by column names runs of the testbench
      - Blocks are framed by ``tlast`` and checked against beat 511. A bad
        block is dropped and counted.
      - ``framing`` (early, late and missing ``tlast``, each followed by
-       good blocks), ``resets``
+       good blocks), ``reset_core`` (a core reset in mid-block)
    * - 4
      - The first form of the beam exclusion held the whole estimate word of
        an excluded beam, so its power never recovered and the beam stayed
@@ -62,15 +62,18 @@ that covers it. The covered-by column names runs of the testbench
      - Flops whose outputs cross to the other clock, and the flops that feed
        them, are reset synchronously by a reset copy that passes two flops
        without asynchronous clear.
-     - ``resets`` (reset edge swept over the copy), timing of every
-       configuration path as a single-cycle path
+     - ``reset_sweep`` (reset edge swept over the copy), and the sign-off
+       slack check, which times every configuration path as a single-cycle
+       path (runs/signoff-1.rst)
    * - 6
      - Nothing read the stored segment power, so synthesis would remove its
        flops and the beam-exclusion change would need about 96 new flops.
      - Medium
      - The lane holds each beam's stored power for the segment, because the
        rate update is normalized by it.
-     - Synthesis cell report (held power registers kept), ``workload``
+     - Synthesis with every register kept (runs/synth-1.rst), and the
+       ``powers`` run, in which a wrong use of the held power changes the
+       posteriors
    * - 7
      - The LLR saturation and rounding of the planned format change need
        about 1.2 to 1.3 ns and 1 ns at the slow corner, more than the room
@@ -78,7 +81,8 @@ that covers it. The covered-by column names runs of the testbench
      - Medium
      - The posterior add stage keeps at least 1.5 ns of setup slack, and the
        rounding will enter the posterior adder as its carry-in.
-     - Placement timing of the posterior add stage (``runs/``)
+     - The own margin check on the final layout: 1.987 ns on the posterior
+       add stage, 1.050 ns on the lane weight stage (runs/signoff-1.rst)
    * - 8
      - The block claimed the whole 3% IR-drop limit at its TopMetal1 pins,
        while the chip grid above also drops.
@@ -86,7 +90,7 @@ that covers it. The covered-by column names runs of the testbench
      - None. The block is one level and 3% per rail is the block's limit,
        measured at its pins. The chip grid's drop is in the chip's budget,
        as the integration notes say.
-     - Sign-off ``ir`` check, not run yet
+     - Sign-off ``ir`` check: 0.16% on the routed base (runs/signoff-1.rst)
    * - 9
      - A configuration copied at a block start changed the last entries of
        the previous block, which were still in the pipeline, and the egress
@@ -107,8 +111,8 @@ that covers it. The covered-by column names runs of the testbench
      - The synchronous reset copy passes both of its edges through two flops
        without asynchronous clear. Handshake outputs keep their
        asynchronous clear.
-     - ``resets`` (minimum-length resets swept over each cycle of a
-       transfer)
+     - ``reset_sweep`` and ``reset_min`` (minimum-length resets swept over
+       each cycle of a transfer)
    * - 11
      - Registering ``m_axis_tready``, ``s_axil_bready`` and
        ``s_axil_rready`` at their pins made a master that holds ready high
@@ -117,11 +121,12 @@ that covers it. The covered-by column names runs of the testbench
      - These three inputs act directly on their channel's output
        registers, within the input budgets.
      - ``registers`` (ready held high over back-to-back responses),
-       ``workload`` (ready held high), ``stalls``
+       ``workload`` (ready held high), ``stall``
    * - 12
      - Discarding beats up to the first ``tlast`` after a reset threw away
        the first complete block.
      - Medium
      - The discard is removed. The packer counts from the first beat after
        a reset, and the length check drops a partial block.
-     - ``resets`` (a complete block right after a reset is processed)
+     - ``reset_core`` and ``reset_min`` (a complete block right after a
+       reset is processed and checked against the model)
