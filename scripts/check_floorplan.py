@@ -301,6 +301,45 @@ def check_wire_layers(def_path):
         check(layer in SIGNAL_LAYERS, f"signal wire on {layer}")
 
 
+def loads_through_buffers(net, depth=0):
+    """Lists the loads of a net, looking through the buffers, delay cells and
+    inverter pairs that repair adds."""
+    loads = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if re.match(r"sg13g2_(buf|dlygate)", master) and iterm.getMTerm().getName() == "A" and depth < 64:
+            out = iterm.getInst().findITerm("X").getNet()
+            if out is not None:
+                loads += loads_through_buffers(out, depth + 1)
+        elif re.match(r"sg13g2_inv", master) and depth < 64:
+            # Only the second inverter of a pair restores the chain's polarity
+            inverted = iterm.getInst().findITerm("Y").getNet()
+            for second in inverted.getITerms() if inverted is not None else []:
+                if second.isInputSignal() and re.match(r"sg13g2_inv", second.getInst().getMaster().getName()):
+                    out = second.getInst().findITerm("Y").getNet()
+                    if out is not None:
+                        loads += loads_through_buffers(out, depth + 2)
+        else:
+            loads.append(iterm)
+    return loads
+
+
+def drives_port(net, port, depth=0):
+    """Tells whether a net reaches an output port, directly or through buffers."""
+    if net is None or depth > 64:
+        return False
+    if any(bterm.getName() == port for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", master):
+            if drives_port(iterm.getInst().findITerm("X").getNet(), port, depth + 1):
+                return True
+    return False
+
+
 def check_chains(block, chains_path):
     print("check: scan chains")
     flops = {inst.getName(): inst for inst in block.getInsts()
@@ -327,7 +366,7 @@ def check_chains(block, chains_path):
         previous_domain = None
         crossed_by_latch = False
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            loads = loads_through_buffers(net)
             scan = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
             latch = [iterm for iterm in loads
                      if iterm.getInst().getMaster().getName() == LOCKUP and iterm.getMTerm().getName() == "D"]
@@ -356,14 +395,11 @@ def check_chains(block, chains_path):
             net = inst.findITerm("Q").getNet()
             if net is None:
                 break
-        gates = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
-                 and iterm.getInst().getMaster().getName() == SCAN_OUT_GATE] if net is not None else []
-        out = block.findBTerm(f"scan_out[{chain}]")
+        gates = [iterm.getInst() for iterm in loads_through_buffers(net)
+                 if iterm.getInst().getMaster().getName() == SCAN_OUT_GATE] if net is not None else []
         ends = [gate for gate in gates
-                if gate.findITerm("X").getNet() is not None and out is not None
-                and gate.findITerm("X").getNet().getName() == out.getNet().getName()
-                and {gate.findITerm(pin).getNet().getName() for pin in ("A", "B")
-                     if gate.findITerm(pin).getNet() is not None} >= {"scan_mode"}]
+                if drives_port(gate.findITerm("X").getNet(), f"scan_out[{chain}]")
+                and "scan_mode" in {trace_source(gate.findITerm(pin).getNet()) for pin in ("A", "B")}]
         check(ends, f"chain {chain} does not end in a gate of scan_mode driving scan_out[{chain}]")
         if order:
             check(not first_stage(flops[order[-1]]), f"chain {chain} ends on the synchronizer stage {order[-1]}")
@@ -398,6 +434,8 @@ def main():
     parser.add_argument("--floorplan", default="1_floorplan")
     parser.add_argument("--placed", default="6_placed")
     parser.add_argument("--placed-def", help="a DEF to check in place of the placed stage's")
+    parser.add_argument("--routed", action="store_true",
+                        help="skip the chain structure, which repair rebuffers after stitching")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
@@ -413,7 +451,13 @@ def main():
     check_macros(placed)
     check_layers(placed, settings)
     check_wire_layers(placed_def)
-    check_chains(placed, os.path.join(options.build, "scan_chains.txt"))
+    # Chains are traced on the stitched placement. Behind the clock tree, timing
+    # repair splits chain nets with buffers and inverters, so the routed
+    # netlist's chains are checked by the scan shift simulation instead.
+    if options.routed:
+        print("check: scan chain structure not traced on the routed layout")
+    else:
+        check_chains(placed, os.path.join(options.build, "scan_chains.txt"))
 
     if failures:
         print(f"check: {len(failures)} failures")
@@ -421,4 +465,5 @@ def main():
     print("check: floorplan and scan targets met")
 
 
-main()
+if __name__ == "__main__":
+    main()

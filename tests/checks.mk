@@ -68,3 +68,9 @@ margin-check:
 	    $(OPENROAD) scripts/margin_check.tcl > $(CHECK_DIR)/margins.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/margins.log; exit 1; }
 	@cat $(CHECK_DIR)/margins.txt
+
+# Outline, keep-out, pins, macros and layers of the routed layout
+.PHONY: check-floorplan-final
+
+check-floorplan-final:
+	$(OPENROAD) -python scripts/check_floorplan.py --build $(BUILD) --placed final --routed
