@@ -50,7 +50,7 @@ clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
 
 $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 	@mkdir -p $(CHECK_DIR)
-	BUILD=$(BUILD) SDC=constraints/dewberry_func.sdc FINAL_CORNER=$* FINAL_SPEF=$(CLOCK_SPEF_DIR)/$*.spef \
+	BUILD=$(BUILD) SDC=$(SDC) FINAL_CORNER=$* FINAL_SPEF=$(CLOCK_SPEF_DIR)/$*.spef \
 	    CLOCK_REPORT=$(CHECK_DIR)/clock_$*.txt CLOCK_SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
 	    CLOCK_GAP_LIMIT_NS=$(CLOCK_GAP_LIMIT_NS) \
 	    $(OPENROAD) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 \
@@ -63,7 +63,7 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 
 margin-check:
 	@mkdir -p $(CHECK_DIR)
-	BUILD=$(BUILD) SDC=constraints/dewberry_func.sdc FINAL_CORNER=slow_1p08V_125C \
+	BUILD=$(BUILD) SDC=$(SDC) FINAL_CORNER=slow_1p08V_125C \
 	    FINAL_SPEF=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef MARGIN_REPORT=$(CHECK_DIR)/margins.txt \
 	    $(OPENROAD) scripts/margin_check.tcl > $(CHECK_DIR)/margins.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/margins.log; exit 1; }

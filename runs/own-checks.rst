@@ -1,0 +1,49 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input made wrong on
+purpose, in a scratch folder under ``build/``, to show that it fails. The
+commands below repeat each case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Floorplan (``scripts/check_floorplan.py``)
+     - the placed DEF with ``s_axis_tdata[0]`` moved to the south edge; also
+       a wire through the keep-out, an estimate store in R0 and a lockup
+       latch on the wrong clock
+     - ``check: FAIL pin s_axis_tdata[0] is on the south edge, not west``,
+       exit 1. ``make ci`` repeats the moved pin on every landing
+   * - Scan shift (``make scan-shift``)
+     - the stitched netlist with one scan input swapped
+       (``scripts/swap_scan_inputs.py ... 3 100``)
+     - ``chain 3, shift 2392: scan_out 1, expected 0``, then
+       ``SCAN SHIFT FAIL``
+   * - Four-state reset (``make xcheck-rtl``)
+     - an RTL copy without the reset of ``out_last_q`` in the egress
+     - ``m_axis_tlast`` is x from cycle 7, ``XCHECK FAIL``
+   * - Stage margins (``scripts/margin_check.tcl``)
+     - the final layout timed with a copy of the functional constraints at
+       6.0 ns
+     - ``weight FAIL -0.200 ns, needed 0.8 ns`` and ``posterior_add FAIL
+       0.737 ns, needed 1.5 ns``
+   * - Clock report (``make clock-report``)
+     - the routed base itself
+     - ``FAIL mean insertion gap above 0.362 ns`` at 2.963 ns, which stands
+       as a pending item
+
+To repeat the margin case:
+
+.. code-block:: sh
+
+   sed 's/-period 7.25/-period 6.0/; s/-period 14.5/-period 12.0/' \
+       constraints/dewberry_func.sdc > build/faults/func_6ns.sdc
+   cp constraints/dewberry_ports.tcl build/faults/
+   make margin-check SDC=build/faults/func_6ns.sdc
+
+Every check also fails when it cannot run: a missing DEF, chain list,
+parasitics file, view or simulator ends it with a failure message and a
+non-zero exit, never with a pass.
