@@ -36,6 +36,11 @@ if {![file exists $spef]} {
     puts "final: FAIL no parasitics $spef"
     exit 1
 }
+# Refuse parasitics extracted before the layout was last written
+if {[file mtime $spef] < [file mtime $build/final.def]} {
+    puts "final: FAIL parasitics $spef are older than $build/final.def"
+    exit 1
+}
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
