@@ -23,7 +23,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan scan_replace power_grid global_place scan_stitch detail_place place \
-	check-floorplan check-design ci-flow picture cts global_route detail_route route finish final gds signoff FORCE
+	check-floorplan check-design ci-flow picture picture-final views cts global_route detail_route route finish final gds signoff FORCE
 
 all: place
 
@@ -118,12 +118,20 @@ $(BUILD)/final.gds: $(BUILD)/final.gds.key
 
 gds: $(BUILD)/final.gds
 
+# Routed picture
+# The README shows the routed layout, shrunk to a small palette.
+picture-final: $(BUILD)/final.def
+	PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl
+	@mkdir -p doc/images
+	convert $(BUILD)/pictures/final.png -resize 800x -colors 64 doc/images/layout.png
+	@echo "picture: doc/images/layout.png, $$(( $$(stat -c %s doc/images/layout.png) / 1024 )) KB"
+
 # Sign-off
 # Every check of the sign-off configuration runs on the streamed layout,
 # then each of the project's own checks. A failure of either fails the target.
 SIGNOFF_CONFIG ?= signoff/dewberry.toml
 SIGNOFF_OUT ?= build/signoff_full
-OWN_CHECKS ?= check-floorplan scan-shift-final xcheck clock-report margin-check
+OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
 	@status=0; \
@@ -133,3 +141,71 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, from the
+# functional constraints without their driving cells. The parasitics are
+# copied from the sign-off run where it extracted this layout, and extracted
+# with the platform's rules otherwise.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEW_SDC := $(VIEWS)/model/dewberry_func.sdc
+VIEW_FILES := $(VIEWS)/dewberry.gds $(VIEWS)/dewberry.v $(VIEWS)/dewberry.lef \
+	$(VIEWS)/dewberry_func.sdc $(VIEWS)/dewberry_shift.sdc $(VIEWS)/dewberry_ports.tcl \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dewberry_$(corner).lib $(VIEWS)/dewberry_$(corner).spef)
+
+views: $(VIEW_FILES)
+	@echo "views: checking the Liberty views in OpenSTA and the abstract in OpenROAD"
+	VIEW_TOP=dewberry VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dewberry_$(corner).lib)" \
+	    sta -no_init -no_splash -exit flow/check_liberty.tcl 2>&1 | tee $(VIEWS)/check.log
+	VIEW_TOP=dewberry VIEW_LEF=$(VIEWS)/dewberry.lef $(OPENROAD) flow/check_abstract.tcl 2>&1 | tee -a $(VIEWS)/check.log
+	@! grep -q FAIL $(VIEWS)/check.log
+
+$(VIEWS)/dewberry.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dewberry.v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dewberry_%.sdc: constraints/dewberry_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dewberry_ports.tcl: constraints/dewberry_ports.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dewberry.lef: $(BUILD)/final.odb flow/abstract.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_LEF=$@ $(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+# Drop the driving cells, which write_timing_model counts into every arc
+$(VIEWS)/model/dewberry_ports.tcl: constraints/dewberry_ports.tcl
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(VIEW_SDC): $(SDC) $(VIEWS)/model/dewberry_ports.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(call view_corner,CORNER)
+define view_corner
+$(VIEWS)/dewberry_$(1).spef: $(BUILD)/final.odb flow/extract_view.tcl $(wildcard $(VIEW_SPEF_DIR)/$(1).spef)
+	@mkdir -p $$(@D) $(LOGS)
+	@if [ -f $(VIEW_SPEF_DIR)/$(1).spef ] && [ $(VIEW_SPEF_DIR)/$(1).spef -nt $(BUILD)/final.def ]; then \
+	    echo "views: parasitics at $(1) from $(VIEW_SPEF_DIR)"; \
+	    cp $(VIEW_SPEF_DIR)/$(1).spef $$@; \
+	else \
+	    echo "views: extracting the parasitics for $(1)"; \
+	    VIEW_SPEF=$$@ $(PNR) flow/extract_view.tcl 2>&1 | tee $(LOGS)/extract_$(1).log; \
+	fi
+
+$(VIEWS)/dewberry_$(1).lib: $(VIEWS)/dewberry_$(1).spef $(VIEW_SDC) $(BUILD)/final.odb flow/timing_view.tcl flow/settings.tcl
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$$< VIEW_LIB=$$@ \
+	    $(PNR) flow/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))

@@ -214,9 +214,51 @@ which is transparent while ``axil_clk`` is low. A synchronizer's first stage
 never ends a chain. Each ``scan_out`` is driven by an AND of ``scan_mode``
 and the chain's last ``Q``.
 
+The tie cell of each lockup latch is named ``scan_lockup_tie_K`` and its net
+``scan_lockup_high_K``, because a Verilog reader refuses a net and a cell of
+one name in the final netlist.
+
 The stage writes ``stitched.v`` and ``scan_chains.txt``, which lists one
 element per line: chain, position, clock, kind (``flop`` or ``lockup``) and
 instance. Positions count from ``scan_in``.
+
+Clock trees
+-----------
+
+Each clock gets its own tree from its pin at the middle of the north edge,
+built through the clock gates, with the SRAMs' clock pins on the ``clk``
+tree. The cells' Liberty limits every net to a fanout of 8, so each leaf
+drives at most 8 clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Leaf cluster
+     - 8 pins within 100 um
+     - fills the leaves to the fanout limit among the lane bands' registers
+   * - Distance between tree cells
+     - 600 um
+     - a large clock buffer drives that much wire within the leaves' slew aim
+   * - Skew bound
+     - 0.15 ns
+     - the tree's own skew, with a reserve for routing
+   * - ``axil_clk`` root delay
+     - ``sg13g2_buf_4``, at most 24
+     - brings the register file's mean insertion to that of ``clk``
+
+The trunk from the north edge to the southern lanes is about 1,900 um long.
+With a cell every 150 um it needed some 20 repeaters, and the ``clk`` tree
+was 31 levels and 3.3 ns deep. The register file's tree is small and short,
+so after both trees are built, buffers are added one at a time at its root
+until its mean insertion at the slow corner is within half a buffer of that
+of ``clk``. These buffers (``axil_clk_delay_N``) are kept from the later
+repairs. Every path between the two clocks is a single-cycle path, so a gap
+between the trees would cost setup in one direction and hold buffers in the
+other. The project's clock report holds the spread of each tree to 0.725 ns
+and the gap between the mean insertions to 0.3625 ns at every corner.
 
 Running the flow
 ----------------
@@ -248,6 +290,27 @@ Running the flow
    * - ``make picture``
      - ``pictures/6_placed.png`` and ``6_placed_grid.png``
      - 3 s
+   * - ``make cts``
+     - ``7_cts``, tree in ``reports/cts_tree.txt``, arrivals in ``reports/cts_latency.txt``
+     - 30 s
+   * - ``make global_route``
+     - ``8_global_route`` and its guides
+     - 25 s
+   * - ``make route``
+     - ``9_route``, router violations in ``reports/route_drc.rpt``
+     - 25 s
+   * - ``make final``
+     - ``final.odb``, ``final.def`` and ``final.v``, timing in ``reports/final_*.txt``
+     - 10 s
+   * - ``make gds``
+     - ``final.gds``
+     - 10 s
+   * - ``make picture-final``
+     - ``pictures/final.png``, and ``doc/images/layout.png`` shrunk from it
+     - 30 s
+   * - ``make views``
+     - the hand-off views in ``views/`` (see below)
+     - 1 min
 
 Synthesis takes about 20 s more. Each stage runs again only when the content
 of its inputs changes: its ``.key`` file holds their hashes. The stage logs
@@ -257,6 +320,43 @@ are in ``logs/`` and the run times in ``reports/*.seconds``.
 functional constraints and wires estimated from placement.
 ``reports/place_units.txt`` lists the worst path for each pair of start and
 end unit.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that the chip takes into ``views/``. Each is
+rebuilt when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dewberry.gds``
+     - the merged layout, a copy of ``final.gds``
+   * - ``dewberry.v``
+     - the final netlist with the scan chains, without fill
+   * - ``dewberry.lef``
+     - abstract with the signal and supply pins, each of Metal1 to TopMetal1 blocked over the whole die, keep-out included
+   * - ``dewberry_CORNER.lib``
+     - timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``dewberry_CORNER.spef``
+     - parasitics of the routed layout at each corner
+   * - ``dewberry_func.sdc``, ``dewberry_shift.sdc``, ``dewberry_ports.tcl``
+     - the constraints of both modes and the port groups that they read
+
+Each timing model is written in a session of its own with only that corner's
+Liberty loaded, because with several corners loaded every model would take
+the slow corner's clock-to-output. The model is timed from the functional
+constraints with the ``set_driving_cell`` line removed
+(``views/model/``), because the model would otherwise count the port
+driver into every arc. The parasitics are copied from the sign-off run
+(``VIEW_SPEF_DIR``, by default ``build/signoff_full/parasitics``) where it
+is newer than the routed DEF. Otherwise they are extracted with the
+platform's rules, which cover one process corner only, so that all three
+files are then the same. The target ends by loading each Liberty view in
+OpenSTA and reading the abstract back in OpenROAD, and writes what it found
+to ``views/check.log``.
 
 Checks
 ------

@@ -8,7 +8,7 @@ need to place it in the chip, connect it and time it at the top level.
 Views
 -----
 
-``make`` builds the views that the chip takes from a clean checkout.
+``make views`` builds the views that the chip takes, from a clean checkout, into ``build/dewberry/views/``.
 
 .. list-table::
    :header-rows: 1

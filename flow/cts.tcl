@@ -4,18 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 6_placed
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set reports $build/reports
-set block [ord::get_db_block]
-
-# Rename nets that share a name with a cell
-# The lockup latches' tie nets are named like their tie cells, and a Verilog
-# reader refuses a net and a cell of one name in the final netlist.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "flow: net $name renamed ${name}_net"
-    }
-}
 
 # Put a buffer on every port that switches
 # buffer_ports passes over the ports that case analysis holds constant in
@@ -46,6 +34,46 @@ report_cts -out_file $reports/cts_tree.txt
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints
+
+# Mean arrival of a clock's rising edge at its register and macro clock pins
+proc mean_insertion {clock} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    set sum 0.0
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Delay the register file's tree to the core tree's mean insertion
+# Every path between the two clocks is a single-cycle path, so a gap between
+# the trees costs setup one way and hold buffers the other. Buffers of the
+# tree's own kind are added at the root of axil_clk, one at a time, until its
+# mean arrival at the slow corner is within half a buffer of clk's. They are
+# kept from the repairs that follow.
+lassign $clock_pins core_clock register_clock
+estimate_parasitics -placement
+set core_insertion [mean_insertion $core_clock]
+set register_insertion [mean_insertion $register_clock]
+puts [format "flow: mean insertion %s %.3f ns, %s %.3f ns" $core_clock $core_insertion \
+    $register_clock $register_insertion]
+set root_net [get_nets -of_objects [get_ports $register_clock]]
+set delay_cells {}
+while {[llength $delay_cells] < $clock_delay_limit} {
+    set name ${register_clock}_delay_[llength $delay_cells]
+    lappend delay_cells [insert_buffer -buffer_cell $clock_delay_cell -net $root_net \
+        -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    set previous $register_insertion
+    set register_insertion [mean_insertion $register_clock]
+    if {$register_insertion + ($register_insertion - $previous) / 2 >= $core_insertion} break
+}
+set_dont_touch $delay_cells
+detailed_placement
+estimate_parasitics -placement
+puts [format "flow: %d delay buffers on %s, mean insertion %.3f ns against %.3f ns" \
+    [llength $delay_cells] $register_clock [mean_insertion $register_clock] [mean_insertion $core_clock]]
 
 # Hold the SRAMs' clock pins to a wider hold margin
 set sram_clock_pins [get_pins */A_CLK]

@@ -212,10 +212,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst $order {
         if {$inst eq "lockup"} {
             # Latch the register file's last bit while its clock is low, so that
-            # the core's first flop takes it safely on the shared edge.
+            # the core's first flop takes it safely on the shared edge. The tie
+            # net is named apart from its cell, because a Verilog reader refuses
+            # a net and a cell of one name.
             set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$chain"]
             set tie [odb::dbInst_create $block [$db findMaster $tie_high_master] "scan_lockup_tie_$chain"]
-            set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm GATE_N] connect [net_of $previous_inst CLK]

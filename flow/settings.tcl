@@ -78,13 +78,24 @@ set place_density 0.80
 set routing_layers Metal2-Metal5
 
 # Clock tree
-# The cells' Liberty limits every net, clocks too, to a fanout of 8.
+# The cells' Liberty limits every net, clocks too, to a fanout of 8. A leaf
+# cluster of 100 um fills to those 8 pins among the spread registers of the
+# lane bands, where 60 um left most leaves with 3 or 4.
 set clock_max_fanout 8
 set cts_cluster_size 8
-set cts_cluster_diameter 60.0
-set cts_buffer_distance 150.0
+set cts_cluster_diameter 100.0
 set cts_max_skew 0.15
 set port_buffer sg13g2_buf_4
+
+# A large buffer drives 600 um of clock wire on Metal3 to Metal5 within the
+# leaves' slew aim. At 150 um the trunk from the north edge to the south lanes
+# needed some 20 repeaters, and the tree was 31 levels deep.
+set cts_buffer_distance 600.0
+
+# The register file's tree is delayed at its root to the core tree's mean
+# insertion, one buffer at a time, by at most this many buffers.
+set clock_delay_cell sg13g2_buf_4
+set clock_delay_limit 24
 
 # Timing repair
 # The SRAMs' clock pins get 0.1 ns more hold uncertainty than the registers

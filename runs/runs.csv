@@ -5,4 +5,5 @@ route-1,2026-12-25,c075b68,GDS,0.314,0.000,0.026,0,0,,first route; sign-off timi
 route-2,2026-12-25,c075b68,GDS,0.254,0.000,0.053,0,0,1211320,buffer_ports added; port_buffers still failed on 6 scan_out ports
 route-3,2026-12-25,c075b68,GDS,0.151,0.000,0.053,0,0,1213598,scan_out buffered; net scan_lockup_tie_5 clashed with its cell name; weight stage 0.779 ns at sign-off; full sign-off stopped
 route-4,2026-12-25,c075b68,GDS,0.299,0.000,0.053,0,0,1214380,setup repaired with 0.3 ns in hand at global route; full sign-off: drc lvs routing slack pass; structure crossings record fail on configuration entries
-route-4-signoff,2026-12-25,29f03eb,sign-off,0.299,0.000,0.053,0,0,1214380,SIGNOFF PASS after configuration entries; own clock report fails on the 2.96 ns insertion gap
+route-4-signoff,2026-12-25,1af8d8f,sign-off,0.299,0.000,0.053,0,0,1214380,SIGNOFF PASS after configuration entries; own clock report fails on the 2.96 ns insertion gap
+route-5,2026-12-25,7c83130,GDS,0.303,0.000,0.015,0,0,1203323,clk tree with 600 um between cells and 100 um leaves: 1725 buffers and 15 to 18 levels; axil_clk delayed by 12 root buffers; insertion gap 0.054 ns at slow; slack electrical clocks routing antenna pass; whole sign-off not run

@@ -8,12 +8,12 @@ LLRs, refines the gain and Doppler estimates over several EM passes, and
 sends the posteriors to the decoder. It is built for IHP SG13G2 at 138 MHz
 with four beam lanes and 14 SRAM macros.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows the placed design of run place-1: four lane strips of
-ping and pong sample SRAMs with their estimate stores, the posterior SRAMs
-of the combiner in the east column, and the keep-out at the southeast
-corner.
+The picture shows the routed layout of run route-5 (`make picture-final`):
+four lane strips of ping and pong sample SRAMs with their estimate stores,
+the posterior SRAMs of the combiner in the east column, and the keep-out at
+the southeast corner.
 
 ## Targets and results
 
