@@ -64,7 +64,7 @@ that covers it. The covered-by column names runs of the testbench
        without asynchronous clear.
      - ``reset_sweep`` (reset edge swept over the copy), and the sign-off
        slack check, which times every configuration path as a single-cycle
-       path (runs/signoff-1.rst)
+       path (runs/signoff-2.rst)
    * - 6
      - Nothing read the stored segment power, so synthesis would remove its
        flops and the beam-exclusion change would need about 96 new flops.
@@ -81,8 +81,8 @@ that covers it. The covered-by column names runs of the testbench
      - Medium
      - The posterior add stage keeps at least 1.5 ns of setup slack, and the
        rounding will enter the posterior adder as its carry-in.
-     - The own margin check on the final layout: 1.987 ns on the posterior
-       add stage, 1.050 ns on the lane weight stage (runs/signoff-1.rst)
+     - The own margin check on the final layout: 1.910 ns on the posterior
+       add stage, 1.253 ns on the lane weight stage (runs/signoff-2.rst)
    * - 8
      - The block claimed the whole 3% IR-drop limit at its TopMetal1 pins,
        while the chip grid above also drops.
@@ -90,7 +90,7 @@ that covers it. The covered-by column names runs of the testbench
      - None. The block is one level and 3% per rail is the block's limit,
        measured at its pins. The chip grid's drop is in the chip's budget,
        as the integration notes say.
-     - Sign-off ``ir`` check: 0.16% on the routed base (runs/signoff-1.rst)
+     - Sign-off ``ir`` check: 0.17% on the routed base (runs/signoff-2.rst)
    * - 9
      - A configuration copied at a block start changed the last entries of
        the previous block, which were still in the pipeline, and the egress

@@ -7,3 +7,4 @@ route-3,2026-12-25,c075b68,GDS,0.151,0.000,0.053,0,0,1213598,scan_out buffered; 
 route-4,2026-12-25,c075b68,GDS,0.299,0.000,0.053,0,0,1214380,setup repaired with 0.3 ns in hand at global route; full sign-off: drc lvs routing slack pass; structure crossings record fail on configuration entries
 route-4-signoff,2026-12-25,1af8d8f,sign-off,0.299,0.000,0.053,0,0,1214380,SIGNOFF PASS after configuration entries; own clock report fails on the 2.96 ns insertion gap
 route-5,2026-12-25,7c83130,GDS,0.303,0.000,0.015,0,0,1203323,clk tree with 600 um between cells and 100 um leaves: 1725 buffers and 15 to 18 levels; axil_clk delayed by 12 root buffers; insertion gap 0.054 ns at slow; slack electrical clocks routing antenna pass; whole sign-off not run
+route-5-signoff,2026-12-25,8232966,sign-off,0.303,0.000,0.015,0,0,1203323,SIGNOFF PASS with --record; every own check passes; insertion gap 0.054 ns

@@ -17,29 +17,30 @@ the southeast corner.
 
 ## Targets and results
 
-The base revision gives **SIGNOFF PASS** from the sign-off command on the
-routed layout (runs/signoff-1.rst). It is **not yet signed off as a whole**,
-because one of the project's own checks still fails: the two clock trees'
-insertion delays lie 2.96 ns apart (signoff/pending). Neither ECO has been
-made.
+The base revision is **signed off**: the sign-off command gives SIGNOFF PASS
+on the routed layout of route-5, and every one of the project's own checks
+passes (runs/signoff-2.rst). Neither ECO has been made, so the cumulative
+ECO revision does not exist yet.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns | +0.299 ns | signoff-1, `1af8d8f` |
-| Hold, `func`, fast 1.32 V -40 C | >= 0 | +0.053 ns | signoff-1, `1af8d8f` |
-| Setup and hold, `shift`, 40 ns | >= 0 | +17.957 ns and +0.053 ns | signoff-1, `1af8d8f` |
-| Throughput | at most 1,088 cycles a pass | 1,088 (`bench_pass_cycles`) | signoff-1, `1af8d8f` |
-| Lane weight stage setup slack | >= 0.8 ns | 1.050 ns | own margin check, `1af8d8f` |
-| Posterior add stage setup slack | >= 1.5 ns | 1.987 ns | own margin check, `1af8d8f` |
-| Static IR drop per rail | at most 3% | 0.16% | signoff-1, `1af8d8f` |
-| DRC, LVS, antenna, routing | no marker | clean | signoff-1, `1af8d8f` |
-| Synthesized cells | at most 62,000 | 59,511 | signoff-1, `1af8d8f` |
-| Placed cells | about 31,000 planned | 74,412 | signoff-1, `1af8d8f` |
+| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns | +0.303 ns | signoff-2, `8232966` |
+| Hold, `func`, fast 1.32 V -40 C | >= 0 | +0.015 ns | signoff-2, `8232966` |
+| Setup and hold, `shift`, 40 ns | >= 0 | +18.364 ns and +0.015 ns | signoff-2, `8232966` |
+| Throughput | at most 1,088 cycles a pass | 1,088 (`bench_pass_cycles`) | signoff-2, `8232966` |
+| Lane weight stage setup slack | >= 0.8 ns | 1.253 ns | own margin check, `8232966` |
+| Posterior add stage setup slack | >= 1.5 ns | 1.910 ns | own margin check, `8232966` |
+| Static IR drop per rail | at most 3% | 0.17% | signoff-2, `8232966` |
+| DRC, LVS, antenna, routing | no marker | clean | signoff-2, `8232966` |
+| Synthesized cells | at most 62,000 | 59,511 | signoff-2, `8232966` |
+| Placed cells | about 31,000 planned | 73,440 | signoff-2, `8232966` |
 | Starting utilization, keep-out removed | 46% | 45.96% | place-1, `4b39da8` |
 | Outline | 1.25:1 | die 2386.08 x 1908.90 um | place-1, `4b39da8` |
-| Clock tree insertion gap, `clk` to `axil_clk` | at most 0.3625 ns | 2.96 ns (open) | own clock report, `1af8d8f` |
-| Testbench, coverage, mutants | sign-off bars | pass (12 runs, 27 of 30 and 16 of 20 mutants) | signoff-1, `1af8d8f` |
-| Scan shift through all 8 chains | every chain | pass on the routed netlist | own scan check, `1af8d8f` |
+| Clock insertion gap, `clk` to `axil_clk` | at most 0.3625 ns | 0.054 ns slow, 0.089 typical, 0.086 fast | own clock report, `8232966` |
+| Clock tree spread | at most 0.725 ns | 0.497 ns (`clk`, slow) | own clock report, `8232966` |
+| Testbench, coverage, mutants | sign-off bars | pass (12 runs, 27 of 30 and 16 of 20 mutants) | signoff-2, `8232966` |
+| Scan shift through all 8 chains | every chain | pass on the routed netlist | own scan check, `8232966` |
+| Power on the workload | not limited | 111.9 mW | signoff-2, `8232966` |
 | ECO 1 and ECO 2 | sign-off, at most 400 moved instances each | not made | |
 
 ## RTL freeze
@@ -54,17 +55,20 @@ changes need a reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
-cases, the RTL at full size, the testbench (all twelve runs pass, with
-coverage and mutants), the constraints of both modes, synthesis, the layout
-flow to GDS, and the sign-off command's whole run on the routed base.
+cases, the RTL at full size, the testbench (twelve runs, with coverage and
+mutants), the constraints of both modes, synthesis, the layout flow to GDS,
+the hand-off views (`make views`: GDS, netlist, LEF abstract, Liberty at
+three corners, SPEF, SDC), and the whole sign-off of the base revision with
+the own checks.
 
-Open: the insertion gap between the two clock trees, which the own clock
-report holds to 0.3625 ns; the hand-off views (LEF, Liberty, SPEF); both
-ECOs. `LANES` is fixed at 4, because fewer lanes miss the pass limit, and
-the RTL refuses any other value (runs/synth-1.rst). The lane is 2.2 times
-the plan's cell estimate, so the design is about twice the planned size.
-The mutant draw of seed 2 catches 25 of 30, one short of the bar
-(tb/README.rst). The kit's extra DRC rules were not run.
+Open: both ECOs, their sign-off configurations and their patches. The hold
+slack at the fast corner is thin (15 ps, on an AXI4-Lite input path). The
+views have not been checked at a top level. `LANES` is fixed at 4,
+because fewer lanes miss the pass limit, and the RTL refuses any other
+value (runs/synth-1.rst). The lane is 2.2 times the plan's cell estimate,
+so the design is about twice the planned size. The mutant draw of seed 2
+catches 25 of 30, one short of the bar, and the sign-off configuration uses
+the default draw (tb/README.rst). The kit's extra DRC rules were not run.
 
 ## Using the repository
 
@@ -79,7 +83,8 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis and layout through detailed placement |
 | `make gds` | the routed and streamed layout |
 | `make signoff` | the whole sign-off run on the layout, then the own checks (floorplan, scan shift, four-state reset, clock report, stage margins) |
-| `make picture` | the placement picture |
+| `make picture` and `make picture-final` | pictures of the placed and the routed layout |
+| `make views` | the hand-off views in `build/dewberry/views/` |
 | `signoff run signoff/dewberry.toml --only lock,design,bench --out build/bench` | the testbench alone |
 
 Make `build/` a link to a folder outside the checkout if you want builds to
