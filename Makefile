@@ -140,6 +140,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
 	    echo "signoff: own check $$check"; \
 	    $(MAKE) $$check || status=1; \
 	done; \
+	echo "signoff: hand-off views"; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # Hand-off views
