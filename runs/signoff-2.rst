@@ -63,6 +63,17 @@ from the mean arrival of the now longer ``axil_clk`` tree, and the 5% early
 and late derates on that tree take about 0.08 ns of the margin. It meets the
 limit, with little to spare.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` was then run on a fresh clone of commit ``5be68ba`` (the
+sign-off commit with the views added to ``make signoff``), with an empty
+home folder and an empty build folder. Synthesis and the layout took
+2 minutes, the whole run 17 minutes. It gave the same figures to the last
+digit (``record`` 16 of 16 passed against runs/signoff.csv), SIGNOFF PASS,
+and every own check passed. The clone had no locked limits beside it, so
+``lock`` was not applicable there.
+
 What the run does not cover
 ---------------------------
 
