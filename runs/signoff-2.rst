@@ -74,6 +74,11 @@ digit (``record`` 16 of 16 passed against runs/signoff.csv), SIGNOFF PASS,
 and every own check passed. The clone had no locked limits beside it, so
 ``lock`` was not applicable there.
 
+The release bars (``signoff run signoff/dewberry.toml --release``) were run
+on the same layout and also gave SIGNOFF PASS, with 30 checks passed and
+the note that the kit's extra DRC rules are left out of a release of over
+10,000 cells.
+
 What the run does not cover
 ---------------------------
 

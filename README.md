@@ -20,7 +20,8 @@ the southeast corner.
 The base revision is **signed off**: the sign-off command gives SIGNOFF PASS
 on the routed layout of route-5, and every one of the project's own checks
 passes (runs/signoff-2.rst). `make signoff` on a fresh clone of commit
-`5be68ba` rebuilt it in 17 minutes with the same figures. Neither ECO has
+`5be68ba` rebuilt it in 17 minutes with the same figures, and the release
+bars (`--release`) pass as well. Neither ECO has
 been made, so the cumulative ECO revision does not exist yet.
 
 | Target | Limit | Result | Run, commit |
