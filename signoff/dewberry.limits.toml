@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 31,000
+# Planned size, twice the estimate of 31,000 cells
 cells = 62000
 
 [limits]
@@ -78,3 +78,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1088
+
+# Outline fixed at RTL freeze: 2386.08 x 1908.90 um die, 1.25:1 at 46%
+# starting utilization with the keep-out taken out
+[[goal]]
+figure = "die_area_um2"
+min = 4554700
+max = 4554800
