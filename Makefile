@@ -11,6 +11,8 @@ include $(TOOLS_MK)
 .DEFAULT_GOAL := all
 include ci.mk
 include tests/checks.mk
+include eco.mk
+-include eco_flow.mk
 
 NETLIST ?= $(BUILD)/synth/dewberry.v
 SDC ?= constraints/dewberry_func.sdc
