@@ -9,3 +9,4 @@ route-4-signoff,2026-12-25,1af8d8f,sign-off,0.299,0.000,0.053,0,0,1214380,SIGNOF
 route-5,2026-12-25,7c83130,GDS,0.303,0.000,0.015,0,0,1203323,clk tree with 600 um between cells and 100 um leaves: 1725 buffers and 15 to 18 levels; axil_clk delayed by 12 root buffers; insertion gap 0.054 ns at slow; slack electrical clocks routing antenna pass; whole sign-off not run
 route-5-signoff,2026-12-25,8232966,sign-off,0.303,0.000,0.015,0,0,1203323,SIGNOFF PASS with --record; every own check passes; insertion gap 0.054 ns
 release-1,2026-12-25,5be68ba,sign-off,0.303,0.000,0.015,0,0,1203323,make signoff from a clean clone in 17 minutes; figures equal to route-5-signoff; SIGNOFF PASS and every own check passes
+drc-extra-1,2026-12-25,8232966,sign-off,0.303,0.000,0.015,0,0,1203323,kit's extra DRC rules on the route-5 GDS: 862 rules and no marker in 1887 s; density not checked

@@ -74,3 +74,16 @@ margin-check:
 
 check-floorplan-final:
 	$(OPENROAD) -python scripts/check_floorplan.py --build $(BUILD) --placed final --routed
+	$(or $(PYTHON_EXE),python3) scripts/check_gds_layers.py --gds $(BUILD)/final.gds
+
+# Show that the GDS layer check fails on a TopMetal2 box added to the final GDS
+.PHONY: check-gds-layers-fails
+check-gds-layers-fails:
+	@mkdir -p $(CHECK_DIR)
+	$(or $(PYTHON_EXE),python3) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.cell("dewberry").shapes(layout.layer(134, 0)).insert(db.DBox(100, 100, 110, 160)); layout.write(sys.argv[2])' \
+	    $(BUILD)/final.gds $(CHECK_DIR)/topmetal2.gds
+	if $(or $(PYTHON_EXE),python3) scripts/check_gds_layers.py --gds $(CHECK_DIR)/topmetal2.gds \
+	    > $(CHECK_DIR)/topmetal2.log 2>&1; then \
+	    cat $(CHECK_DIR)/topmetal2.log; echo "check: the GDS layer check passed a TopMetal2 shape"; exit 1; fi
+	cat $(CHECK_DIR)/topmetal2.log
