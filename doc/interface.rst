@@ -247,6 +247,9 @@ Responses:
      - ``SLVERR``
      - none
 
+In the ECO revisions ``BEAM_THRESHOLD`` is a read-write field (see `ECO
+revisions`_).
+
 The slave takes one write and one read at a time. It may take the write
 address and the write data in either order or together, and answers once
 it has both. ``bvalid`` and ``rvalid`` stay up until the master is ready.
@@ -310,3 +313,51 @@ reset begins the frame of a new block.
 The minimum lengths cover the two synchronizer stages and the register that
 the synchronous copy of each reset drives, so that every flop that crosses
 between the domains is reset before the port rises again.
+
+ECO revisions
+-------------
+
+The ECO 1 revision adds beam exclusion, and the ECO 2 revision adds the LLR
+format change on top of it. Both are specified in the section Functional
+changes of the specification. Everything on this page holds for them, with
+the changes below. Each change awaits its approval (beam exclusion by the
+ground-station customer, the LLR format by the decoder team), and the base
+revision keeps the base rules.
+
+Threshold register
+~~~~~~~~~~~~~~~~~~
+
+In the ECO 1 and ECO 2 revisions the register at ``0x10`` takes this form
+in place of the reserved one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Field
+     - Reset
+     - Legal values
+   * - ``0x10``
+     - ``BEAM_THRESHOLD``
+     - RW
+     - 7:0 (``T``)
+     - 0
+     - 0 to 255
+
+Writes follow the rules of the other RW registers. A write of 0 to 255 with
+``s_axil_wstrb`` of ``4'b1111`` gets ``OKAY`` and sets the field. A write
+with nonzero bits above bit 7, or with any other strobe, gets ``SLVERR`` and
+changes nothing. Bits 31:8 read 0. ``axil_rst_n`` resets ``T`` to 0 with the
+other configuration fields, and ``rst_n`` leaves it. ``T`` is copied at
+each block start like the other fields, so the rules of Interlocks and
+ordering apply to it too. A ``T`` of 0 gives exactly the base behaviour.
+
+Egress word
+~~~~~~~~~~~
+
+In the ECO 2 revision each half of an egress word (I in 15:0, Q in 31:16)
+is a posterior from -127 to 127, ``0xFF81`` to ``0x007F`` in 16-bit two's
+complement. ``0xFF80`` never occurs. The word count and ``m_axis_tlast``
+are unchanged.

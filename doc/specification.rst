@@ -207,7 +207,8 @@ Weight and sums
    u   = w(beam 4k) + w(4k+1) + w(4k+2) + w(4k+3)          per lane k
    z   = u(lane 0) + u(lane 1) + u(lane 2) + u(lane 3)
 
-All these sums are exact in the stated widths.
+All these sums are exact in the stated widths. The beam exclusion change
+sets ``w`` of an excluded beam to 0 (see `Beam exclusion (ECO 1)`_).
 
 LLR and posterior
 ~~~~~~~~~~~~~~~~~
@@ -220,7 +221,8 @@ LLR and posterior
 
 and the same for Q. The scaling truncates toward minus infinity, and the
 accumulation wraps. You choose ``NOISE_SCALE`` so that a posterior stays
-within 16 bits.
+within 16 bits. The LLR format change replaces this rule (see `LLR format
+(ECO 2)`_).
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -277,7 +279,9 @@ The new gain and power need no saturation. A rotated sample is at most
 ``L * 32,700``, each gain part at most 16,350 and the power at most 33,100.
 With such gains a weighted sample is at most 727 per part, ``z`` at most
 11,630 and an LLR at most 11,590, so the LLR needs no saturation either. The new word
-``{p', r', g_q', g_i'}`` replaces the segment's word in the store.
+``{p', r', g_q', g_i'}`` replaces the segment's word in the store. For an
+excluded beam the beam exclusion change keeps the held gain and rate (see
+`Beam exclusion (ECO 1)`_).
 
 Block and pass schedule
 -----------------------
@@ -355,6 +359,254 @@ starts of consecutive blocks, divided by the pass count, must not exceed
 1,088 cycles. Blocks follow each other with no idle cycle when the next bank
 is full by the end of the last pass. A bank takes 512 beats, which at one
 beat a cycle arrives well within one pass.
+
+Functional changes
+------------------
+
+Two changes to the processing are planned as ECOs on the routed base
+database. The ECO 1 revision adds beam exclusion. The ECO 2 revision is
+made on top of it and contains both beam exclusion and the LLR format
+change. Each change is specified below as the rule that the testbench and
+the reference model check. The base revision keeps the base rules of the
+sections above.
+
+Beam exclusion (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+This rule awaits approval by the ground-station customer.
+
+A beam whose held segment power is below a programmable octave is left out
+of the combination for that segment, so that a faded beam adds its noise to
+no entry. The threshold ``T`` is bits 7:0 of ``BEAM_THRESHOLD`` (offset
+``0x10``), a read-write field with a reset value of 0 that takes every value
+from 0 to 255. The register rules are in the interface page. ``T`` is copied
+at block start together with the other configuration fields, and every entry
+of a block is processed with its own block's copy, so a write during a block
+affects only later blocks.
+
+At the start of each segment of every pass, the lane takes ``k``, the
+position of the leading one of the 16-bit power ``p_held`` that it read for
+the beam and segment (``k = floor(log2(p_held))``, and ``k = 0`` when
+``p_held`` is 0 or 1). This is the same 4-bit value that the rate update
+uses. The beam is excluded for the whole segment when
+
+.. code-block:: text
+
+   k < T                                                unsigned, strictly less
+
+For ``T`` of 1 or more this is the same as ``p_held < 2**T``. A power of
+exactly ``2**T`` is kept and a power of ``2**T - 1`` is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``T``
+     - Excluded beams
+   * - 0
+     - none, and the block behaves exactly as the base revision at every port
+   * - 1
+     - ``p_held`` of 0 or 1
+   * - 8
+     - ``p_held`` below 256
+   * - 15
+     - ``p_held`` below 32,768
+   * - 16 to 255
+     - every beam
+
+An excluded beam has ``w_i = w_q = 0`` for every entry of the segment, so it
+adds nothing to its lane sum. Its rotator and correlator still run on its
+samples, and at the segment's end the word below is written back. Because
+the power is still measured, a beam that recovers passes the test again in
+the next pass that reads the segment (the next pass of the block, or the
+next block's first pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field written back
+     - Kept beam
+     - Excluded beam
+   * - gain I and Q
+     - ``g'``
+     - the gain read at the segment's start
+   * - Doppler rate
+     - ``r'``
+     - the rate read at the segment's start
+   * - segment power
+     - ``p'``
+     - ``p'``
+
+When every beam of a segment is excluded, ``z`` of each of its entries is 0,
+so its LLR is 0, its soft symbol in the first pass is the hard decision
++127, and it adds 0 to its symbol's posterior. Each egress word then carries
+what the other entries of its symbol added, and 0 when every repetition of
+the symbol falls in such segments. The gains and rates of all beams of the
+segment are held and their powers are written.
+
+LLR format (ECO 2)
+~~~~~~~~~~~~~~~~~~
+
+This rule awaits approval by the decoder team.
+
+The LLR is rounded to nearest with halves away from zero, and the posterior
+saturates symmetrically at each repetition's add. With ``v = z *
+NOISE_SCALE``:
+
+.. code-block:: text
+
+   r   = v mod 256                      the 8 dropped bits, unsigned
+   c   = 1 if r > 128, or r = 128 and v >= 0, else 0
+   l   = floor(v / 256) + c             = sign(v) * floor((|v| + 128) / 256)
+   P   = sat127(l)                      first repetition of the symbol
+   P   = sat127(P + l)                  later repetitions
+   sat127(x) = min(max(x, -127), 127)
+
+and the same for Q. The rounding moves an LLR by at most 1 from the base
+value, and it stays within the bound given in Estimate update. The
+saturation acts at every add, first repetition included, so a posterior at
+a rail moves off it with the next LLR of the other sign. A posterior of -128
+never occurs, and ``NOISE_SCALE`` no longer needs to keep a posterior within
+16 bits. Each half
+of an egress word is the 16-bit two's complement of a posterior from -127 to
+127 (``0xFF81`` to ``0x007F``). In later passes the soft symbol
+``min(max(P, -127), 127)`` is the posterior itself.
+
+In the RTL, ``c`` enters the posterior adder as its carry-in, so the scaling
+stage is unchanged, and the saturation sits in the posterior add stage.
+
+.. list-table:: Worked values
+   :header-rows: 1
+
+   * - ``P`` before
+     - ``v``
+     - ``floor(v / 256)``
+     - ``r``
+     - ``c``
+     - ``l``
+     - ``P`` after
+     - ``P`` in the base
+   * - first
+     - 128
+     - 0
+     - 128
+     - 1
+     - 1
+     - 1
+     - 0
+   * - first
+     - -128
+     - -1
+     - 128
+     - 0
+     - -1
+     - -1
+     - -1
+   * - first
+     - 127
+     - 0
+     - 127
+     - 0
+     - 0
+     - 0
+     - 0
+   * - first
+     - -127
+     - -1
+     - 129
+     - 1
+     - 0
+     - 0
+     - -1
+   * - first
+     - 129
+     - 0
+     - 129
+     - 1
+     - 1
+     - 1
+     - 0
+   * - first
+     - -129
+     - -1
+     - 127
+     - 0
+     - -1
+     - -1
+     - -1
+   * - first
+     - 384
+     - 1
+     - 128
+     - 1
+     - 2
+     - 2
+     - 1
+   * - first
+     - -384
+     - -2
+     - 128
+     - 0
+     - -2
+     - -2
+     - -2
+   * - first
+     - 33,280
+     - 130
+     - 0
+     - 0
+     - 130
+     - 127
+     - 130
+   * - first
+     - -32,640
+     - -128
+     - 128
+     - 0
+     - -128
+     - -127
+     - -128
+   * - 126
+     - 128
+     - 0
+     - 128
+     - 1
+     - 1
+     - 127
+     - 126
+   * - 127
+     - 128
+     - 0
+     - 128
+     - 1
+     - 1
+     - 127
+     - 127
+   * - 127
+     - -128
+     - -1
+     - 128
+     - 0
+     - -1
+     - 126
+     - 126
+   * - -127
+     - -128
+     - -1
+     - 128
+     - 0
+     - -1
+     - -127
+     - -128
+   * - 100
+     - 7,040
+     - 27
+     - 128
+     - 1
+     - 28
+     - 127
+     - 127
+
+The last column applies the base rule to the same ``P`` and ``v``.
 
 Pipeline
 --------

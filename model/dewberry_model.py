@@ -11,6 +11,7 @@ ENTRIES = 256
 SEGMENTS_MAX = 16
 BEATS_PER_BLOCK = 2 * ENTRIES
 SOFT_MAX = 127
+POSTERIOR_MAX = 127
 
 
 # Number helpers
@@ -60,6 +61,28 @@ def llr(z, noise_scale):
     return value
 
 
+def llr_rounded(z, noise_scale):
+    product = z * noise_scale
+    dropped = product & 0xFF
+
+    # Round half away from zero
+    carry = 1 if dropped > 128 or (dropped == 128 and product >= 0) else 0
+    value = (product >> 8) + carry
+    assert sat(value, 16) == value, "LLR beyond 16 bits"
+    return value
+
+
+def accumulate(total, value):
+    """Posterior after one repetition; total is None at the symbol's first."""
+    return value if total is None else wrap(total + value, 16)
+
+
+def accumulate_saturated(total, value):
+    if total is not None:
+        value += total
+    return max(-POSTERIOR_MAX, min(POSTERIOR_MAX, value))
+
+
 def hard_decision(z):
     return SOFT_MAX if z >= 0 else -SOFT_MAX
 
@@ -96,6 +119,14 @@ def update_estimate(held, a1, a2, energy, seg_len_log2):
     return Estimate(gain_i, gain_q, rate, power)
 
 
+def is_excluded(power, threshold):
+    return power_log2(power) < threshold
+
+
+def hold_gain_and_rate(held, new):
+    return held._replace(power=new.power)
+
+
 # Configuration and registers
 
 @dataclass(frozen=True)
@@ -104,6 +135,7 @@ class Config:
     seg_len_log2: int = 4
     repeat_log2: int = 4
     noise_scale: int = 16
+    beam_threshold: int = 0
 
     def pack(self):
         return (self.noise_scale << 24 | self.repeat_log2 << 20
@@ -117,6 +149,7 @@ FIELDS = {
     0x0C: ("noise_scale", range(0, 256)),
 }
 BEAM_THRESHOLD = 0x10
+THRESHOLD_FIELD = ("beam_threshold", range(0, 256))
 BLOCK_COUNT = 0x14
 DROP_COUNT = 0x18
 STATUS = 0x1C
@@ -127,7 +160,15 @@ SLVERR = "SLVERR"
 
 @dataclass(frozen=True)
 class Options:
-    eco: bool = False
+    beam_exclusion: bool = False
+    llr_format: bool = False
+
+
+REVISIONS = {
+    "base": Options(),
+    "eco1": Options(beam_exclusion=True),
+    "eco2": Options(beam_exclusion=True, llr_format=True),
+}
 
 
 # Beat layout
@@ -164,9 +205,10 @@ def egress_word(posterior):
 class Dewberry:
 
     def __init__(self, options=Options()):
-        if options.eco:
-            raise NotImplementedError("no change is defined behind Options.eco")
         self.options = options
+        self.fields = dict(FIELDS)
+        if options.beam_exclusion:
+            self.fields[BEAM_THRESHOLD] = THRESHOLD_FIELD
         self.posterior = [[(0, 0)] * ENTRIES for _ in range(2)]
         self.egress = []
         self.axil_reset()
@@ -181,6 +223,7 @@ class Dewberry:
         self.block_count = 0
         self.drop_count = 0
         self.pass_log = []
+        self.exclusion_log = []
 
     def axil_reset(self):
         self.config = Config()
@@ -191,11 +234,11 @@ class Dewberry:
         offset = self._offset(address)
         if strobe != 0xF:
             return SLVERR
-        if offset == BEAM_THRESHOLD:
+        if offset == BEAM_THRESHOLD and offset not in self.fields:
             return OKAY
-        if offset not in FIELDS:
+        if offset not in self.fields:
             return SLVERR
-        name, legal = FIELDS[offset]
+        name, legal = self.fields[offset]
         if data not in legal:
             return SLVERR
         self.config = replace(self.config, **{name: data})
@@ -203,8 +246,8 @@ class Dewberry:
 
     def read(self, address):
         offset = self._offset(address)
-        if offset in FIELDS:
-            return OKAY, getattr(self.config, FIELDS[offset][0])
+        if offset in self.fields:
+            return OKAY, getattr(self.config, self.fields[offset][0])
         values = {
             BEAM_THRESHOLD: 0,
             BLOCK_COUNT: self.block_count & 0xFFFF,
@@ -243,11 +286,23 @@ class Dewberry:
 
     # Datapath hooks
 
+    def _excluded(self, held, config):
+        if not self.options.beam_exclusion:
+            return [False] * BEAMS
+        return [is_excluded(estimate.power, config.beam_threshold) for estimate in held]
+
     def _combine(self, weighted):
         return combine(weighted)
 
     def _llr(self, z, noise_scale):
+        if self.options.llr_format:
+            return llr_rounded(z, noise_scale)
         return llr(z, noise_scale)
+
+    def _accumulate(self, total, value):
+        if self.options.llr_format:
+            return accumulate_saturated(total, value)
+        return accumulate(total, value)
 
     # Passes
 
@@ -255,7 +310,7 @@ class Dewberry:
         for pass_number in range(1, config.pass_count + 1):
             self.write_buffer ^= 1
             self.pass_log.append((self.block_count, pass_number, self.write_buffer))
-            self._run_pass(samples, config, pass_number == 1)
+            self._run_pass(samples, config, pass_number)
 
         self.block_count += 1
         drained = self.posterior[self.write_buffer]
@@ -263,7 +318,8 @@ class Dewberry:
         for address in range(symbols):
             self.egress.append((egress_word(drained[address]), address == symbols - 1))
 
-    def _run_pass(self, samples, config, first_pass):
+    def _run_pass(self, samples, config, pass_number):
+        first_pass = pass_number == 1
         m = config.seg_len_log2
         length = 1 << m
         half = length >> 1
@@ -273,6 +329,12 @@ class Dewberry:
 
         for segment in range(ENTRIES >> m):
             held = [self.store[beam][segment] for beam in range(BEAMS)]
+
+            # Leave out beams below the threshold
+            excluded = self._excluded(held, config)
+            mask = sum(1 << beam for beam in range(BEAMS) if excluded[beam])
+            if mask:
+                self.exclusion_log.append((self.block_count, pass_number, segment, mask))
             a1 = [[0, 0] for _ in range(BEAMS)]
             a2 = [[0, 0] for _ in range(BEAMS)]
             energy = [0] * BEAMS
@@ -288,7 +350,10 @@ class Dewberry:
                     estimate = held[beam]
                     yi, yq = rotate(*row[beam], n * estimate.rate)
                     rotated.append((yi, yq))
-                    weighted.append(weight(yi, yq, estimate.gain_i, estimate.gain_q))
+                    if excluded[beam]:
+                        weighted.append((0, 0))
+                    else:
+                        weighted.append(weight(yi, yq, estimate.gain_i, estimate.gain_q))
                 zi, zq = self._combine(weighted)
 
                 # Accumulate the posterior
@@ -296,10 +361,10 @@ class Dewberry:
                 lq = self._llr(zq, config.noise_scale)
                 address = entry >> config.repeat_log2
                 if entry & repeat_mask == 0:
-                    written[address] = (li, lq)
+                    pi = pq = None
                 else:
                     pi, pq = written[address]
-                    written[address] = (wrap(pi + li, 16), wrap(pq + lq, 16))
+                written[address] = (self._accumulate(pi, li), self._accumulate(pq, lq))
 
                 # Pick the soft symbol
                 if first_pass:
@@ -319,5 +384,7 @@ class Dewberry:
 
             # Write back the segment's estimates
             for beam in range(BEAMS):
-                self.store[beam][segment] = update_estimate(
-                    held[beam], a1[beam], a2[beam], energy[beam], m)
+                new = update_estimate(held[beam], a1[beam], a2[beam], energy[beam], m)
+                if excluded[beam]:
+                    new = hold_gain_and_rate(held[beam], new)
+                self.store[beam][segment] = new

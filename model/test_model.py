@@ -1,6 +1,7 @@
 """Dewberry-MRC reference model tests"""
 
 import cmath
+import copy
 import itertools
 import math
 import random
@@ -13,10 +14,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from channel import Channel  # noqa: E402
 from dewberry_model import (  # noqa: E402
     BEAM_THRESHOLD, BEATS_PER_BLOCK, BLOCK_COUNT, COSINE, DROP_COUNT, ENTRIES,
-    OKAY, RESET_ESTIMATE, SINE, SLVERR, STATUS,
-    Config, Dewberry, Estimate, combine, llr, pack_block, power_log2, rotate,
+    OKAY, RESET_ESTIMATE, REVISIONS, SINE, SLVERR, STATUS,
+    Config, Dewberry, Estimate, Options, accumulate, accumulate_saturated,
+    combine, is_excluded, llr, llr_rounded, pack_block, power_log2, rotate,
     sat, unpack_block, update_estimate, weight, wrap,
 )
+
+BEAM_EXCLUSION = Options(beam_exclusion=True)
+LLR_FORMAT = Options(llr_format=True)
 
 
 def feed(model, beats, last_at=None):
@@ -433,6 +438,457 @@ class LayoutTest(unittest.TestCase):
     def test_config_word(self):
         self.assertEqual(Config(pass_count=2, seg_len_log2=5, repeat_log2=8,
                                 noise_scale=0xAB).pack(), 0xAB852000)
+
+
+# Beam exclusion
+
+def fill_store(model, beam, estimate, segments=range(16)):
+    for segment in segments:
+        model.store[beam][segment] = estimate
+
+
+def configure(model, **fields):
+    offsets = {"pass_count": 0x00, "seg_len_log2": 0x04, "repeat_log2": 0x08,
+               "noise_scale": 0x0C, "beam_threshold": BEAM_THRESHOLD}
+    for name, value in fields.items():
+        if model.write(offsets[name], value) != OKAY:
+            raise ValueError(f"{name} = {value} refused")
+
+
+def run_channel_block(model, channel):
+    _, samples = channel.block(model.config.repeat_log2)
+    feed(model, pack_block(samples), BEATS_PER_BLOCK - 1)
+    return model.take_egress()
+
+
+class ThresholdRegisterTest(unittest.TestCase):
+
+    def test_base_ignores_the_register(self):
+        model = Dewberry()
+        for value in (0, 1, 0xFF, 0x100, 0xFFFFFFFF):
+            self.assertEqual(model.write(BEAM_THRESHOLD, value), OKAY, value)
+            self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, 0), value)
+        self.assertEqual(model.write(BEAM_THRESHOLD, 5, strobe=0x1), SLVERR)
+        self.assertEqual(model.config.beam_threshold, 0)
+
+    def test_field_reads_back(self):
+        model = Dewberry(BEAM_EXCLUSION)
+        self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, 0))
+        for value in (1, 15, 16, 128, 255, 0):
+            self.assertEqual(model.write(BEAM_THRESHOLD, value), OKAY, value)
+            self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, value), value)
+        self.assertEqual(model.write(BEAM_THRESHOLD | 3, 7), OKAY)
+        self.assertEqual(model.read(BEAM_THRESHOLD | 2), (OKAY, 7))
+
+    def test_refused_writes_change_nothing(self):
+        model = Dewberry(BEAM_EXCLUSION)
+        self.assertEqual(model.write(BEAM_THRESHOLD, 9), OKAY)
+        for value, strobe in ((0x100, 0xF), (0x1FF, 0xF), (1 << 31 | 3, 0xF),
+                              (5, 0x1), (5, 0x7), (5, 0x0), (5, 0xE)):
+            self.assertEqual(model.write(BEAM_THRESHOLD, value, strobe), SLVERR, (value, strobe))
+            self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, 9), (value, strobe))
+
+    def test_resets(self):
+        model = Dewberry(BEAM_EXCLUSION)
+        model.write(BEAM_THRESHOLD, 200)
+        model.core_reset()
+        self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, 200))
+        model.axil_reset()
+        self.assertEqual(model.read(BEAM_THRESHOLD), (OKAY, 0))
+        values = [model.read(offset) for offset in range(0, 0x20, 4)]
+        self.assertEqual(values, [(OKAY, v) for v in (3, 4, 4, 16, 0, 0, 0, 0)])
+
+    def test_block_takes_its_own_threshold(self):
+        model = Dewberry(BEAM_EXCLUSION)
+        configure(model, pass_count=1, beam_threshold=16)
+        feed(model, block_beats(1), BEATS_PER_BLOCK - 1)
+        configure(model, beam_threshold=0)
+        feed(model, block_beats(2), BEATS_PER_BLOCK - 1)
+        configure(model, beam_threshold=16)
+        words = [word for word, _ in model.take_egress()]
+        self.assertEqual(words[:16], [0] * 16)
+        self.assertNotIn(0, words[16:])
+        self.assertEqual({block for block, _, _, _ in model.exclusion_log}, {0})
+
+
+class ExclusionRuleTest(unittest.TestCase):
+
+    def test_strictly_below_two_to_the_threshold(self):
+        for threshold in range(1, 16):
+            self.assertFalse(is_excluded(2 ** threshold, threshold), threshold)
+            self.assertTrue(is_excluded(2 ** threshold - 1, threshold), threshold)
+            self.assertFalse(is_excluded(2 ** (threshold + 1) - 1, threshold), threshold)
+
+    def test_every_power_against_the_octave_rule(self):
+        for threshold in (1, 2, 7, 8, 15, 16):
+            for power in range(1 << 16):
+                self.assertEqual(is_excluded(power, threshold), power < 2 ** threshold,
+                                 (power, threshold))
+
+    def test_zero_and_large_thresholds(self):
+        for power in (0, 1, 2, 255, 65535):
+            self.assertFalse(is_excluded(power, 0), power)
+            for threshold in (16, 17, 128, 255):
+                self.assertTrue(is_excluded(power, threshold), (power, threshold))
+        self.assertTrue(is_excluded(0, 1))
+        self.assertTrue(is_excluded(1, 1))
+        self.assertFalse(is_excluded(2, 1))
+        self.assertFalse(is_excluded(65535, 15))
+
+
+class BeamExclusionTest(unittest.TestCase):
+    """Threshold 8: beam 3 holds power 255 (octave 7), beam 4 power 256 (octave 8)."""
+
+    LOW = Estimate(gain_i=3000, gain_q=500, rate=40, power=255)
+    EDGE = Estimate(gain_i=-2000, gain_q=1500, rate=-30, power=256)
+
+    def prepared(self, options, low_gain=None):
+        model = Dewberry(options)
+        configure(model, pass_count=1, repeat_log2=2, noise_scale=64)
+        if options.beam_exclusion:
+            configure(model, beam_threshold=8)
+        low = self.LOW if low_gain is None else self.LOW._replace(gain_i=low_gain[0],
+                                                                   gain_q=low_gain[1])
+        fill_store(model, 3, low)
+        fill_store(model, 4, self.EDGE)
+        return model
+
+    def test_excluded_beam_adds_nothing(self):
+        excluding = self.prepared(BEAM_EXCLUSION)
+        zero_gain = self.prepared(Options(), low_gain=(0, 0))
+        full = self.prepared(Options())
+        for model in (excluding, zero_gain, full):
+            feed(model, block_beats(11), BEATS_PER_BLOCK - 1)
+
+        words = excluding.take_egress()
+        self.assertEqual(words, zero_gain.take_egress())
+        self.assertNotEqual(words, full.take_egress())
+
+    def test_write_back_holds_gain_and_rate(self):
+        excluding = self.prepared(BEAM_EXCLUSION)
+        base = self.prepared(Options(), low_gain=(0, 0))
+        for model in (excluding, base):
+            feed(model, block_beats(12), BEATS_PER_BLOCK - 1)
+
+        for segment in range(16):
+            word = excluding.store[3][segment]
+            measured = base.store[3][segment].power
+            self.assertNotEqual(measured, self.LOW.power, segment)
+            self.assertEqual(word, self.LOW._replace(power=measured), segment)
+
+            # Check that the beam at exactly 2**T updates like every other
+            for beam in range(16):
+                if beam != 3:
+                    self.assertEqual(excluding.store[beam][segment], base.store[beam][segment],
+                                     (beam, segment))
+            self.assertNotEqual(excluding.store[4][segment][:3], self.EDGE[:3], segment)
+
+        self.assertEqual(excluding.exclusion_log,
+                         [(0, 1, segment, 1 << 3) for segment in range(16)])
+
+    def test_threshold_zero_is_the_base(self):
+        results = []
+        for options in (Options(), BEAM_EXCLUSION):
+            model = Dewberry(options)
+            channel = Channel.random(41)
+            words = run_channel_block(model, channel)
+
+            # Silence beam 5 so that the next block holds a power of 0
+            gain = channel.gains[5]
+            channel.gains[5] = 0
+            configure(model, pass_count=2, seg_len_log2=5, repeat_log2=3, noise_scale=100)
+            words += run_channel_block(model, channel)
+            channel.gains[5] = gain
+            self.assertEqual({model.store[5][s].power for s in range(8)}, {0})
+
+            configure(model, pass_count=3, seg_len_log2=4, repeat_log2=0, noise_scale=255)
+            words += run_channel_block(model, channel)
+            results.append((words, model.store, model.pass_log,
+                            [model.read(offset) for offset in range(0, 0x20, 4)]))
+            self.assertEqual(model.exclusion_log, [])
+        self.assertEqual(results[0], results[1])
+
+    def test_base_ignores_a_threshold_in_the_config(self):
+        samples = unpack_block(block_beats(13))
+        words = []
+        for config in (Config(pass_count=2), Config(pass_count=2, beam_threshold=16)):
+            model = Dewberry()
+            model.run_block(samples, config)
+            words.append(model.take_egress())
+            self.assertEqual(model.exclusion_log, [])
+        self.assertEqual(words[0], words[1])
+
+    def test_every_beam_excluded(self):
+        for threshold in (16, 255):
+            for options in (BEAM_EXCLUSION, REVISIONS["eco2"]):
+                model = Dewberry(options)
+                configure(model, pass_count=2, repeat_log2=4, beam_threshold=threshold)
+                reference = Dewberry()
+                configure(reference, pass_count=1)
+                for target in (model, reference):
+                    feed(target, block_beats(21), BEATS_PER_BLOCK - 1)
+
+                self.assertEqual(model.take_egress(),
+                                 [(0, address == 15) for address in range(16)])
+                for beam, segment in itertools.product(range(16), range(16)):
+                    measured = reference.store[beam][segment].power
+                    self.assertNotEqual(measured, RESET_ESTIMATE.power)
+                    self.assertEqual(model.store[beam][segment],
+                                     RESET_ESTIMATE._replace(power=measured), (beam, segment))
+                self.assertEqual(len(model.exclusion_log), 32)
+                self.assertEqual({mask for *_, mask in model.exclusion_log}, {0xFFFF})
+
+    def test_segment_with_every_beam_excluded(self):
+        # A symbol of 32 entries spans segments 2 and 3, and only segment 2 is excluded
+        low = RESET_ESTIMATE._replace(power=100)
+        model = Dewberry(BEAM_EXCLUSION)
+        configure(model, pass_count=1, repeat_log2=5, beam_threshold=7)
+        reference = Dewberry()
+        configure(reference, pass_count=1, repeat_log2=5)
+        for beam in range(16):
+            model.store[beam][2] = low
+            reference.store[beam][2] = low._replace(gain_i=0)
+        for target in (model, reference):
+            feed(target, block_beats(22), BEATS_PER_BLOCK - 1)
+
+        words = model.take_egress()
+        self.assertEqual(words, reference.take_egress())
+        self.assertNotEqual(words[1][0], 0)
+
+        samples = unpack_block(block_beats(22))
+        only = Dewberry(BEAM_EXCLUSION)
+        configure(only, pass_count=1, repeat_log2=4, beam_threshold=7)
+        for beam in range(16):
+            only.store[beam][2] = low
+        only.run_block(samples, only.config)
+        words = [word for word, _ in only.take_egress()]
+        self.assertEqual(words[2], 0)
+        self.assertNotIn(0, words[:2] + words[3:])
+
+    def test_faded_beam_is_taken_back(self):
+        # Beam 5 fades to an octave below T in block 2 and returns in block 3
+        model = Dewberry(BEAM_EXCLUSION)
+        configure(model, pass_count=1, repeat_log2=2, noise_scale=64, beam_threshold=6)
+        channel = Channel(51, [cmath.rect(0.5, 0.3 * beam) for beam in range(16)],
+                          [0.0] * 16, amplitude=32.0, noise=0.0)
+        strong = channel.gains[5]
+
+        run_channel_block(model, channel)
+        before = list(model.store[5])
+        channel.gains[5] = 0.08 * strong / abs(strong)
+        run_channel_block(model, channel)
+        faded = list(model.store[5])
+        self.assertTrue(all(word.power < 64 for word in faded))
+        self.assertTrue(all(abs(word.gain_i) + abs(word.gain_q) > 100 for word in faded))
+        self.assertFalse(any(mask & 1 << 5 for *_, mask in model.exclusion_log))
+
+        # Compare block 3 with a copy that weights beam 5 by zero
+        channel.gains[5] = strong
+        zero_weight = copy.deepcopy(model)
+        fill_store(zero_weight, 5, faded[0]._replace(gain_i=0, gain_q=0, power=65535))
+        retry = copy.deepcopy(channel)
+        words = run_channel_block(model, channel)
+        self.assertEqual(words, run_channel_block(zero_weight, retry))
+        for segment in range(16):
+            word = model.store[5][segment]
+            self.assertEqual(word[:3], faded[segment][:3], segment)
+            self.assertGreaterEqual(word.power, 64, segment)
+        self.assertEqual([entry for entry in model.exclusion_log if entry[0] == 2],
+                         [(2, 1, segment, 1 << 5) for segment in range(16)])
+
+        # Expect beam 5 weighted and updated again in block 4
+        zero_weight = copy.deepcopy(model)
+        fill_store(zero_weight, 5, faded[0]._replace(gain_i=0, gain_q=0, power=65535))
+        retry = copy.deepcopy(channel)
+        words = run_channel_block(model, channel)
+        self.assertNotEqual(words, run_channel_block(zero_weight, retry))
+        for segment in range(16):
+            word = model.store[5][segment]
+            gain = complex(word.gain_i, word.gain_q)
+            self.assertLessEqual(abs(gain - complex(*before[segment][:2])), 0.05 * 4096, segment)
+            self.assertGreater(abs(gain - complex(*faded[segment][:2])), 0.3 * 4096, segment)
+        self.assertFalse(any(entry[0] == 3 for entry in model.exclusion_log))
+
+    def test_taken_back_in_the_next_pass(self):
+        model = Dewberry(BEAM_EXCLUSION)
+        configure(model, pass_count=3, repeat_log2=2, beam_threshold=6)
+        fill_store(model, 9, RESET_ESTIMATE._replace(power=63))
+        fill_store(model, 10, RESET_ESTIMATE._replace(power=64))
+        feed(model, block_beats(31), BEATS_PER_BLOCK - 1)
+        self.assertEqual(model.exclusion_log, [(0, 1, segment, 1 << 9) for segment in range(16)])
+        for segment in range(16):
+            self.assertGreaterEqual(model.store[9][segment].power, 64, segment)
+
+
+# LLR format
+
+def rounded_reference(product):
+    magnitude = (abs(product) + 128) // 256
+    return magnitude if product >= 0 else -magnitude
+
+
+class LlrRoundingTest(unittest.TestCase):
+
+    def test_worked_values(self):
+        worked = {128: 1, -128: -1, 127: 0, -127: 0, 384: 2, -384: -2, -129: -1, 129: 1,
+                  0: 0, 255: 1, -255: -1, 256: 1, -256: -1, 383: 1, -383: -1, 385: 2,
+                  -385: -2, 640: 3, -640: -3}
+        for product, expected in worked.items():
+            self.assertEqual(llr_rounded(product, 1), expected, product)
+
+    def test_halves_through_the_scale(self):
+        self.assertEqual(llr_rounded(8, 16), 1)
+        self.assertEqual(llr_rounded(-8, 16), -1)
+        self.assertEqual(llr_rounded(-24, 16), -2)
+        self.assertEqual(llr_rounded(1, 128), 1)
+        self.assertEqual(llr_rounded(-1, 128), -1)
+        self.assertEqual(llr_rounded(-3, 128), -2)
+        self.assertEqual(llr_rounded(-1000, 0), 0)
+
+    def test_against_half_away_from_zero(self):
+        for product in range(-3000, 3001):
+            self.assertEqual(llr_rounded(product, 1), rounded_reference(product), product)
+        rng = random.Random(5)
+        for _ in range(20000):
+            z = rng.randint(-11630, 11630)
+            scale = rng.randint(0, 255)
+            self.assertEqual(llr_rounded(z, scale), rounded_reference(z * scale), (z, scale))
+            self.assertLessEqual(abs(llr_rounded(z, scale) - llr(z, scale)), 1, (z, scale))
+
+    def test_bound(self):
+        self.assertEqual(llr_rounded(11630, 255), 11585)
+        self.assertEqual(llr_rounded(-11630, 255), -11585)
+        with self.assertRaises(AssertionError):
+            llr_rounded(131071, 255)
+
+
+class PosteriorSaturationTest(unittest.TestCase):
+
+    def test_first_repetition(self):
+        for value, expected in ((0, 0), (5, 5), (-5, -5), (126, 126), (127, 127), (128, 127),
+                                (130, 127), (11585, 127), (-126, -126), (-127, -127),
+                                (-128, -127), (-130, -127), (-11585, -127)):
+            self.assertEqual(accumulate_saturated(None, value), expected, value)
+        self.assertEqual(accumulate(None, 130), 130)
+
+    def test_rails(self):
+        steps = (
+            (126, 1, 127), (127, 1, 127), (127, 0, 127), (127, -1, 126), (100, 100, 127),
+            (127, 11585, 127), (127, -254, -127), (-126, -1, -127), (-127, -1, -127),
+            (-127, 0, -127), (-127, 1, -126), (-100, -100, -127), (-127, -11585, -127),
+            (-127, 254, 127), (0, -128, -127), (-1, -127, -127),
+        )
+        for total, value, expected in steps:
+            self.assertEqual(accumulate_saturated(total, value), expected, (total, value))
+
+    def test_walk_never_leaves_the_range(self):
+        rng = random.Random(9)
+        for _ in range(200):
+            total = None
+            reference = 0
+            for repetition in range(256):
+                value = rng.randint(-300, 300)
+                reference = value if repetition == 0 else reference + value
+                reference = max(-127, min(127, reference))
+                total = accumulate_saturated(total, value)
+                self.assertEqual(total, reference)
+                self.assertGreaterEqual(total, -127)
+
+
+class LlrFormatBlockTest(unittest.TestCase):
+    """Beam 0 alone at unit gain and rate 0, so z is its rotated sample."""
+
+    # NOISE_SCALE 128 puts every odd z on a half
+    WALK = (127, 127, 3, 127, -2, 127, -128, -128, -128, -128, -128, -128, 2, -2, 2, 2)
+
+    def run_walk(self, options):
+        model = Dewberry(options)
+        configure(model, pass_count=1, repeat_log2=4, noise_scale=128)
+        samples = []
+        for entry in range(ENTRIES):
+            position = entry & 15
+            row = [(0, 0)] * 16
+            row[0] = (self.WALK[position], self.WALK[(position + entry // 16) % 16])
+            samples.append(row)
+        feed(model, pack_block(samples), BEATS_PER_BLOCK - 1)
+        return samples, model.take_egress()
+
+    def expected(self, samples):
+        words = []
+        for symbol in range(16):
+            parts = []
+            for part in range(2):
+                total = 0
+                for position in range(16):
+                    y = rotate(*samples[16 * symbol + position][0], 0)[part]
+                    value = rounded_reference(y * 128)
+                    total = value if position == 0 else total + value
+                    total = max(-127, min(127, total))
+                parts.append(total & 0xFFFF)
+            words.append((parts[1] << 16 | parts[0], symbol == 15))
+        return words
+
+    def test_walk_through_both_rails(self):
+        samples, words = self.run_walk(LLR_FORMAT)
+        self.assertEqual(words, self.expected(samples))
+
+        # Check that the walk meets every case at least once
+        totals = []
+        halves = set()
+        total = 0
+        for position, x in enumerate(self.WALK):
+            y = rotate(x, 0, 0)[0]
+            if y % 2:
+                halves.add(y > 0)
+            unclamped = rounded_reference(y * 128) + (total if position else 0)
+            totals.append((total, unclamped))
+            total = max(-127, min(127, unclamped))
+        self.assertEqual(halves, {True, False})
+        self.assertIn((126, 127), totals)
+        self.assertTrue(any(before == 127 and after > 127 for before, after in totals))
+        self.assertTrue(any(before == 127 and after < 127 for before, after in totals))
+        self.assertTrue(any(before > -127 and after < -127 for before, after in totals))
+        self.assertTrue(any(before == -127 and after < -127 for before, after in totals))
+        self.assertTrue(any(before == -127 and after > -127 for before, after in totals))
+
+        _, base = self.run_walk(Options())
+        self.assertNotEqual(words, base)
+
+    def test_full_scale_saturates_at_first_repetition(self):
+        for repeat_log2 in (0, 8):
+            model = Dewberry(LLR_FORMAT)
+            configure(model, pass_count=1, repeat_log2=repeat_log2, noise_scale=255)
+            samples = [[(127, -128)] * 16 for _ in range(ENTRIES)]
+            feed(model, pack_block(samples), BEATS_PER_BLOCK - 1)
+            words = model.take_egress()
+            self.assertEqual({word for word, _ in words}, {0xFF81007F}, repeat_log2)
+            self.assertEqual(len(words), 256 >> repeat_log2)
+
+    def test_egress_range_over_passes(self):
+        model = Dewberry(LLR_FORMAT)
+        configure(model, pass_count=3, repeat_log2=3, noise_scale=255)
+        channel = Channel.random(61, amplitude=60.0)
+        parts = []
+        for _ in range(3):
+            words = run_channel_block(model, channel)
+            parts += [wrap(word >> shift, 16) for word, _ in words for shift in (0, 16)]
+        self.assertLessEqual(max(parts), 127)
+        self.assertGreaterEqual(min(parts), -127)
+        self.assertIn(127, parts)
+        self.assertIn(-127, parts)
+
+    def test_options_are_independent(self):
+        results = {}
+        for name, options in (("base", Options()), ("exclusion", BEAM_EXCLUSION),
+                              ("format", LLR_FORMAT), ("both", REVISIONS["eco2"])):
+            model = Dewberry(options)
+            configure(model, pass_count=2, repeat_log2=2, noise_scale=200)
+            results[name] = run_channel_block(model, Channel.random(71))
+        self.assertEqual(results["base"], results["exclusion"])
+        self.assertEqual(results["format"], results["both"])
+        self.assertNotEqual(results["base"], results["format"])
+        self.assertEqual(REVISIONS["eco1"], BEAM_EXCLUSION)
+        self.assertEqual(REVISIONS["eco2"], Options(beam_exclusion=True, llr_format=True))
 
 
 if __name__ == "__main__":
