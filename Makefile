@@ -25,7 +25,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan scan_replace power_grid global_place scan_stitch detail_place place \
-	check-floorplan check-design ci-flow picture picture-final views cts global_route detail_route route finish final gds signoff FORCE
+	check-floorplan check-design ci-flow picture picture-final views views-check-fails cts global_route detail_route route finish final gds signoff FORCE
 
 all: place
 
@@ -165,6 +165,18 @@ views: $(VIEW_FILES)
 	    sta -no_init -no_splash -exit flow/check_liberty.tcl 2>&1 | tee $(VIEWS)/check.log
 	VIEW_TOP=dewberry VIEW_LEF=$(VIEWS)/dewberry.lef $(OPENROAD) flow/check_abstract.tcl 2>&1 | tee -a $(VIEWS)/check.log
 	@! grep -q FAIL $(VIEWS)/check.log
+	@echo "views: pins and port budgets at a small top level"
+	python3 scripts/check_views.py --views $(VIEWS) --checks $(CHECK_DIR) --out $(VIEWS)/top
+
+# Show that the top-level view check fails on an abstract with a pin on the wrong layer
+views-check-fails:
+	@mkdir -p $(VIEWS)/bad
+	cp $(VIEWS)/*.lib $(VIEWS)/bad/
+	sed '/^  PIN s_axis_tdata\[0\]$$/,/^  END/ s/LAYER Metal3 ;/LAYER Metal2 ;/' $(VIEWS)/dewberry.lef > $(VIEWS)/bad/dewberry.lef
+	if python3 scripts/check_views.py --views $(VIEWS)/bad --checks $(CHECK_DIR) --out $(VIEWS)/bad/top \
+	    > $(VIEWS)/bad/check.log 2>&1; then \
+	    cat $(VIEWS)/bad/check.log; echo "views: the top-level check passed a pin on Metal2"; exit 1; fi
+	grep FAIL $(VIEWS)/bad/check.log
 
 $(VIEWS)/dewberry.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)

@@ -31,6 +31,15 @@ Views
 The README states which of these exist for the current revision and which
 sign-off checks they passed.
 
+``make views`` also loads the LEF and each corner's Liberty in a small top
+level that takes every pin of the block to a port of its own. It checks that
+every pin lies on the edge and layer given below and in the interface page,
+and times every stream and AXI4-Lite port against its budget at each corner.
+The outside registers are clocked at the block's mean clock insertion of
+that corner, from the block's clock report, because the budgets count from
+the mean clock arrival at the port registers. Clocks, resets and scan ports
+are left to the block's own checks.
+
 Outline and keep-out
 --------------------
 
@@ -48,12 +57,16 @@ Pins
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
    * - West
+     - Metal3
      - ingress stream ``s_axis_*``
    * - East, north of the keep-out
+     - Metal3
      - egress stream ``m_axis_*``
    * - North
+     - Metal4
      - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``, AXI4-Lite ``s_axil_*``, scan ``scan_*``
 
 The beamformer abuts the west edge, so the ingress budget is 2.9 ns in and
