@@ -62,6 +62,63 @@ Sizes
 is the planned setting and the only one that meets the pass limit of 1,088
 cycles (see `Throughput`_). Any other value stops elaboration.
 
+Size as built
+~~~~~~~~~~~~~
+
+At ``LANES = 4`` the design synthesizes to about 59,500 cells (59,511 at
+the RTL freeze) and 14 SRAM macros, and the routed layout holds about
+73,400 cells once scan, the clock trees, hold buffers and repair are added
+(73,440 on the signed-off base). The plan estimated 31,000 placed cells.
+The size check of sign-off takes twice that estimate, 62,000 cells, as the
+planned size and allows a synthesized netlist of up to 1.5 times it
+(93,000 cells, buffers and ties aside).
+
+The first synthesis gave these counts per unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan (cells)
+   * - Lane (each of four)
+     - 12,501
+     - 5,800
+   * - Combiner
+     - 3,442
+     - 2,500
+   * - Sample buffer
+     - 2,615
+     - 1,200
+   * - Egress
+     - 932
+     - 400
+   * - Top and reset units
+     - 704
+     - 100
+   * - Sequencer
+     - 634
+     - 800
+   * - Register file
+     - 488
+     - 900
+   * - Packer
+     - 426
+     - 700
+   * - Total
+     - 59,245
+     - 29,800
+
+The lane is 2.2 times its estimate, because each product runs at one beam a
+cycle as a full-width multiply split over two register stages, and a lane
+keeps about 1,800 registers of pipeline, held estimates and accumulator
+rings. Fewer lanes would bring the size nearer the plan but are not
+accepted: with ``BEAMS_PER_LANE = ceil(16 / LANES)`` a slot lasts 8 cycles
+at two lanes and 6 at three, so a pass takes about 2,100 or 1,600 cycles
+against the limit of 1,088. Two lanes would give about 35,000 cells and
+three about 47,000; these two figures are estimates from the per-lane
+count and were not synthesized.
+
 Data formats
 ------------
 

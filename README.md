@@ -34,7 +34,7 @@ been made, so the cumulative ECO revision does not exist yet.
 | Posterior add stage setup slack | >= 1.5 ns | 1.910 ns | own margin check, `8232966` |
 | Static IR drop per rail | at most 3% | 0.17% | signoff-2, `8232966` |
 | DRC, LVS, antenna, routing | no marker | clean | signoff-2, `8232966` |
-| Synthesized cells | at most 62,000 | 59,511 | signoff-2, `8232966` |
+| Synthesized cells | at most 93,000 (the size check allows 1.5 times the planned 62,000) | 59,511 | signoff-2, `8232966` |
 | Placed cells | about 31,000 planned | 73,440 | signoff-2, `8232966` |
 | Starting utilization, keep-out removed | 46% | 45.96% | place-1, `4b39da8` |
 | Outline | 1.25:1 | die 2386.08 x 1908.90 um | place-1, `4b39da8` |
