@@ -64,8 +64,9 @@ The lanes set the size. Two lanes would give about 35,000 cells, nearest
 the planned 31,000, but a lane would then serve eight beams, a slot would
 take eight cycles and a pass about 2,100 cycles against the limit of 1,088.
 Three lanes would give about 47,000 cells and a pass of about 1,600 cycles.
-Only four lanes meet the pass limit, and the 59,245 cells stay within the
-level's ceiling of 62,000, so ``LANES`` stays at 4. The RTL accepts no
+Only four lanes meet the pass limit, and the 59,245 cells stay below the
+planned size of 62,000 that the size check takes (its bar for a synthesized
+netlist is 1.5 times that, 93,000), so ``LANES`` stays at 4. The RTL accepts no
 other value. The figures for two and three lanes are estimates from the
 per-lane count, not synthesized.
 
