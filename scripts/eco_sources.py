@@ -15,7 +15,7 @@ def relocate(path, out):
     return str(out / path)
 
 
-def make_sources(name, out, base):
+def make_sources(name, out, base, eco_dir):
     root = Path.cwd()
     out = Path(out)
     if out.exists():
@@ -34,24 +34,24 @@ def make_sources(name, out, base):
     print(f"eco: {name} sources copied from {source}")
 
     # Apply the revision's patches in name order
-    patches = sorted((root / "eco" / name).glob("*.patch"))
+    patches = sorted((root / eco_dir / name).glob("*.patch"))
     for patch in patches:
-        print(f"eco: applying {patch.relative_to(root)}")
+        print(f"eco: applying {patch}")
         result = subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "--batch", "-i", str(patch)],
                                 cwd=out, capture_output=True, text=True)
         sys.stdout.write(result.stdout)
         if result.returncode != 0:
             sys.stderr.write(result.stderr)
-            sys.exit(f"eco: {patch.relative_to(root)} does not apply")
+            sys.exit(f"eco: {patch} does not apply")
         if "offset" in result.stdout or "fuzz" in result.stdout:
-            sys.exit(f"eco: {patch.relative_to(root)} applies only with an offset")
+            sys.exit(f"eco: {patch} applies only with an offset")
         if list(out.rglob("*.orig")) or list(out.rglob("*.rej")):
-            sys.exit(f"eco: {patch.relative_to(root)} left .orig or .rej files")
+            sys.exit(f"eco: {patch} left .orig or .rej files")
     if not patches:
         print(f"eco: {name} has no patch")
 
     # Add the revision's own cases
-    cases = root / "eco" / name / "cases"
+    cases = root / eco_dir / name / "cases"
     if cases.is_dir():
         shutil.copytree(cases, out / "tests" / "cases", dirs_exist_ok=True)
         print(f"eco: cases of {name} added")
@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--name", help="revision, the folder under eco/")
     parser.add_argument("--out", help="folder of the patched copy")
     parser.add_argument("--base", help="patched copy of the revision this one builds on")
+    parser.add_argument("--eco-dir", default="eco", help="folder that holds the revisions' patches")
     parser.add_argument("--files", metavar="DESIGN_JSON", help="print the RTL files of a description")
     args = parser.parse_args()
 
@@ -100,7 +101,7 @@ def main():
         return
     if not args.name or not args.out:
         parser.error("--name and --out are needed")
-    make_sources(args.name, args.out, args.base)
+    make_sources(args.name, args.out, args.base, args.eco_dir)
 
 
 if __name__ == "__main__":
