@@ -260,6 +260,93 @@ between the trees would cost setup in one direction and hold buffers in the
 other. The project's clock report holds the spread of each tree to 0.725 ns
 and the gap between the mean insertions to 0.3625 ns at every corner.
 
+Clock trunk
+-----------
+
+A trunk structure was derived from the floorplan as an alternative to the
+tree builder's own ``clk`` tree, and tried on the placement of route-5. It
+did not beat that tree, so the flow keeps the structure described above.
+This section gives the derivation. The trial's script is kept with its run
+record as a patch of the clock stage (run record Clock trunk trial).
+
+The trunk follows the floorplan's channels. Only Metal5 crosses a macro, and
+it runs horizontally, so a vertical clock wire can pass the lane strips only
+in the west channel or east of the sample SRAMs. Each pin's trunk runs south
+from the north edge into the north band, east along it to a spine 30 um east
+of the sample SRAMs, and down the spine to a centre halfway between the
+first and last lane taps. From the centre, one branch per region runs along
+the spine to the region's height and then along the band to its tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Clock pins
+     - Clock gates
+     - Location (um)
+     - Branch (um)
+   * - Lane 0, with the north band's 41 ``clk`` registers
+     - 1,568
+     - 5
+     - 1205, 1504
+     - 1,183
+   * - Lane 1
+     - 2,069
+     - 7
+     - 896, 1087
+     - 1,076
+   * - Lane 2
+     - 1,110
+     - 5
+     - 1019, 640
+     - 922
+   * - Lane 3
+     - 1,714
+     - 5
+     - 1043, 192
+     - 1,346
+   * - East column
+     - 1,673
+     - 0
+     - 1879, 858
+     - 156
+   * - Register file (``axil_clk``)
+     - 153, and 7 in the east column
+     - 0
+     - 1609, 1847
+     - 1,133 and 928
+
+The clock gates drive another 1,292 registers and the 12 sample and estimate
+SRAMs. The tap sits at the centroid of its region's clock pins, and each
+region's gates get a tap of their own beside it, on the same branch, so that a
+gated tree starts ahead of the leaf tree. The feed from each pin to the
+centre is about 1,600 um long.
+
+The trunk's cells are ``sg13g2_buf_16``, at most 600 um apart, the distance
+that the tree stage already allows between tree cells. The longest branch
+(1,346 um) sets two repeaters, and every branch gets two, so that every tap
+lies behind the same six cells and the branches differ only in wire. Trunk
+nets are routed on Metal3 to Metal5 at twice the width and twice the spacing
+(a non-default rule), and the trunk is kept from the repairs. On the placed
+design, one trunk stage takes 0.20 to 0.29 ns at the slow corner, so the taps
+see the clock 1.5 to 1.7 ns after the pin.
+
+Below the taps the tree builder builds only the leaf trees, and the gated
+nets, which get no tree unless they are listed. A lane band holds about
+2,000 clock pins in 1,670 x 250 um, about 4.8 per 1,000 um2, so eight pins
+lie within some 46 um. The east column holds about 1.9 per 1,000 um2
+(73 um). The leaf clusters keep the tree stage's 8 pins within 100 um, which
+covers both. The leaf trees came out 4 to 6 levels and 0.5 to 0.8 ns deep,
+and the register file's 2 levels and 0.2 ns.
+
+The tree builder balances each listed net on its own. The stage therefore
+measures each tap's mean arrival at the slow corner and adds
+``sg13g2_buf_4`` cells ahead of the earliest tap, one at a time, until every
+tap is within half a buffer (0.06 ns) of the latest. The register file's tap
+is balanced the same way, so ``axil_clk`` needs no delay cells at its root.
+The run record Clock trunk trial gives its figures against the
+default tree, which it did not beat.
+
 Running the flow
 ----------------
 
