@@ -130,3 +130,227 @@ that covers it. The covered-by column names runs of the testbench
        a reset, and the length check drops a partial block.
      - ``reset_core`` and ``reset_min`` (a complete block right after a
        reset is processed and checked against the model)
+   * - 30
+     - Found by the testbench after the base was signed off: a block whose
+       last beat arrives 13 to 19 cycles after the previous block's last
+       pass ends, or a pass held that long by a stalled decoder, starts
+       from ``IDLE`` or ``HOLD`` with its first estimate reads on the
+       previous pass's last write-backs. The store has one port and gives
+       the read priority, so those write-backs are lost and the next
+       posteriors differ from the model.
+     - High
+     - A pass or block starts from ``IDLE`` or ``HOLD`` only 24 cycles after
+       the previous pass's last sample read, whatever its segment count.
+       Passes that follow without a break are unchanged, so steady streaming
+       loses nothing.
+     - ``idle`` (the second block's last beat 8 to 24 cycles after the
+       first block's last pass, each checked against the model)
+
+ECO patches
+-----------
+
+Both ECO patches were reviewed against the frozen RTL before they were
+written. Each new rule was worked cycle by cycle through the pipeline of
+the specification, and every failing case below was then shown in
+simulation on a naive form of the change, against the reference model. The
+fix of each row is built into the patch. A row whose severity is None
+records a point that was checked and needs no fix. In the covered-by
+column, ECO 1 bench and ECO 2 bench name what the testbench of that
+revision must do. Cycles are named as in the section Pipeline of the
+specification, with ``t_last`` the last sample read of a segment and ``j``
+the beam in its lane.
+
+Beam exclusion (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Lanes that compared with the sequencer's block copy of ``T`` at the
+       write-back. A block change costs nothing, so the copy changes in
+       ``t_last+2`` of a block's last entry, the next block's first words
+       are loaded at ``t_last+6+j``, and the previous block's last
+       write-back lands at the end of ``t_last+20+j``. A block of
+       ``T = 0`` followed by one of ``T = 16`` held the gain and rate of
+       all 16 beams in its last segment. A compare at the weight stage has
+       the same fault for the last six beam slots of each lane. Blocks of
+       one segment hide it, because such a block starts only after the
+       write-back.
+     - High
+     - Each lane compares a word with the block copy as it loads it, in
+       the gap, where the copy is always the word's own block's. The
+       write-back compares with a second copy, which the sequencer takes
+       from the block copy at every segment's last entry.
+     - ECO 1 bench: thresholds changed between back-to-back blocks of
+       16-entry segments
+   * - 14
+     - Lanes that read ``T`` from the register file. A write during a block
+       changed the exclusion of the block's remaining segments.
+     - High
+     - The lanes read only the sequencer's two copies.
+     - ECO 1 bench: threshold written mid-block
+   * - 15
+     - The power of the write-back compare. The held word is replaced at
+       ``t_last+6+j`` when a gap follows, so the held power at the
+       write-back is the next segment's, and a beam whose power crossed
+       ``T`` between neighbouring segments was kept or held by the wrong
+       one. Taking the outgoing copy always fails the other way: in
+       passes of one 256-entry segment, and where a pass ends in ``HOLD``
+       or ``IDLE``, no gap has reloaded the word before the write-back.
+     - High
+     - The write-back compares ``update_power_log2``, which the hold's
+       ``reloaded`` flag already selects for the rate update, one stage
+       ahead of the write-back (``writeback_keep``). The weight decision
+       uses the power of the word as it is loaded, so both compares see
+       the same ``k``.
+     - ECO 1 bench: a beam's power on either side of ``T`` in neighbouring
+       segments, and 256-entry segments with excluded beams
+   * - 16
+     - Holding the gain and rate in the written word. The word is written
+       whole, and by the write-back the held gain belongs to the next
+       segment, so writing it back needs a copy of both gain parts for
+       every beam (512 flops). Writing the whole update repeats row 4.
+     - High
+     - The estimate macro's bit mask ``A_BM``, tied to ones in the base,
+       keeps bits 47:0 of an excluded beam's word, and only its power is
+       written. The macro still holds the words read at the segment's
+       start, because nothing writes them before the write-back, and a
+       one-segment pass waits for it (row 2). One flop per lane drives
+       the mask.
+     - ECO 1 bench: an excluded beam keeps its gain and rate, has its
+       power written, and is taken back in the next pass when it recovers
+   * - 17
+     - A 4-bit compare with ``T[3:0]``. ``T = 16`` excluded nothing and
+       ``T = 255`` excluded only ``p_held`` below 32,768.
+     - Medium
+     - The block copy keeps ``T[3:0]`` and one bit for any of ``T[7:4]``,
+       and both compares are 5 bits wide.
+     - ECO 1 bench: ``T`` of 16 and of 255 exclude every beam, and every
+       egress word of such a block is 0
+   * - 18
+     - The register decode. Marking ``BEAM_THRESHOLD`` as a field without
+       a case item of its own sent its writes to the case's default,
+       ``NOISE_SCALE``. Keeping the base's check accepted ``0x100`` and
+       ``0xFFFFFFFF`` with ``OKAY``.
+     - Medium
+     - ``BEAM_THRESHOLD`` has its own case item, and a value above 255
+       gets ``SLVERR`` like the other fields.
+     - ECO 1 bench: threshold writes of 0 to 255, above 255 and with other
+       strobes, with ``NOISE_SCALE`` read back unchanged
+   * - 19
+     - A mask flop without the write-back valid. The held words have no
+       reset, so in four-state simulation the outgoing power is unknown
+       until a word is loaded, and an unqualified mask wrote unknown bits
+       into bits 47:0 of every reset word during ``INIT``. The bench in
+       Verilator passed.
+     - Medium
+     - The mask flop takes the AND of the write-back valid and the
+       compare, so ``INIT`` writes whole words.
+     - ECO 1 bench in the four-state simulator, any run with traffic
+   * - 20
+     - ``T = 0``. The compare ``k < 0`` is never true, so no gain is zeroed
+       and the mask stays all ones. The base testbench passes 11 of its 12
+       runs unchanged. Its ``registers`` run fails only its three checks of
+       the reserved ``BEAM_THRESHOLD``, which this change replaces.
+     - None
+     - None needed
+     - ECO 1 bench: every base run, with the register checks of the ECO
+   * - 21
+     - A segment in which every beam is excluded. Every weighted sample is
+       0, so ``z``, the LLR and the posterior's addition are 0, the first
+       pass's hard decision is +127, and all 16 beams keep gain and rate.
+     - None
+     - None needed
+     - ECO 1 bench: ``T`` of 16
+   * - 22
+     - Timing. The weight stage gets no new logic. The compare and the zero
+       gain lie on the path from the store's capture register to the held
+       gains, which keeps 2.5 ns in the synthesis estimate, and the
+       write-back compare and the mask have a register each.
+     - None
+     - None needed
+     - The own margin check of the ECO 1 layout
+
+LLR format (ECO 2)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A carry-in into the two posterior adders alone. A first repetition
+       bypasses them in the base, so it was never rounded, and at
+       ``REPEAT_LOG2 = 0`` no LLR was.
+     - High
+     - A first repetition is added to zero in the buffer 0 adder, whose
+       capture operand is forced to 0, so it takes the carry-in too.
+     - ECO 2 bench: ``REPEAT_LOG2 = 0`` with products on a half
+   * - 24
+     - Saturating the sums alone. A first repetition wrote its LLR, up to
+       11,590 in magnitude.
+     - High
+     - The saturation follows the buffer select and acts on every write.
+     - ECO 2 bench: first repetitions with LLRs beyond 127 in magnitude
+   * - 25
+     - Rounding by adding 128 before the shift. ``v = -128`` gave 0 and
+       ``v = -384`` gave -1, where the rule gives -1 and -2.
+     - High
+     - ``c`` is 1 when bit 7 of the dropped byte is set and either bits
+       6:0 are not all 0 or ``v >= 0``. The LLR register has the sign of
+       ``v``.
+     - ECO 2 bench: negative halves (``v`` of -128 and -384)
+   * - 26
+     - Saturation to -128 and 127. ``0xFF80`` reached the egress.
+     - Medium
+     - Sums of -128 and below give -127 (``0xFF81``).
+     - ECO 2 bench: sums below -127
+   * - 27
+     - The dropped byte. No register holds it at the add stage. Registering
+       ``c`` in the scaling stage needs two flops and logic there. Bits 3:0
+       of the byte are bits 3:0 of the low nibble products, whose 8 flops
+       the base synthesis removed as unread, so reading the scaling
+       adder's bits 7:0 brings 8 flops back into the routed base. Taking
+       those bits as 0 rounded a byte of 129 to 143 with ``v < 0`` the
+       wrong way.
+     - Medium
+     - Bits 7:4 come from the kept product registers through the scaling
+       adder. Whether bits 3:0 are 0 follows from bits 3:0 of the combined
+       value and of the noise scale, whose trailing zeros must add up to
+       four. These registers hold the entry from ``t+14`` to ``t+17``,
+       past its write at the end of ``t+15``.
+     - ECO 2 bench: dropped bytes of 129 to 143 with ``v < 0``. The
+       register record of the ECO 2 synthesis lists no register that the
+       ECO 1 synthesis lacks.
+   * - 28
+     - The 16-bit adders. A stored posterior lies within 127 in magnitude
+       and an LLR within 11,590, so ``P + l + c`` always fits 16 bits, and
+       the wrap of the base, which the full-scale block of the ``configs``
+       case reaches, cannot occur.
+     - None
+     - None needed
+     - ECO 2 bench: the ``configs`` case
+   * - 29
+     - Timing. In the synthesis estimate the worst path into the posterior
+       write data now starts at the product registers and runs through
+       the carry-in, and loses 0.2 ns against the base, which is within
+       the 1.5 ns kept for it. The LLR registers lose 0.5 ns in the same
+       estimate, with no new logic in the scaling stage, because the
+       scaling adder's bits 7:4 now drive the rounding as well.
+     - Medium
+     - None in the RTL. The scaling stage is to be checked on the routed
+       ECO 2 layout.
+     - The sign-off slack check and the own margin check of the ECO 2
+       layout

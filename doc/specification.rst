@@ -405,6 +405,13 @@ The sequencer holds a pass start in two cases:
   20 cycles at that change. In steady streaming only passes of one segment
   wait. Such a
   pass takes 1,048 cycles.
+* The pass starts from ``IDLE`` or ``HOLD`` before 24 cycles have passed
+  since the previous pass's last sample read. The estimate store has one
+  port, so a first estimate read that meets one of the previous pass's last
+  write-backs would lose that write-back. A pass that follows its
+  predecessor without a break reads its first words before the last
+  write-backs, and one that starts later waits until they are done, whatever
+  its segment count. This costs nothing in steady streaming.
 
 Throughput
 ~~~~~~~~~~
@@ -826,7 +833,9 @@ transition out of it fires.
 
 A pass may start when the write buffer that it would use is not busy and,
 when this pass or the previous one has a single segment, at least 24 cycles
-have passed since the previous pass's last sample read. A block may start when a bank is full
+have passed since the previous pass's last sample read. From ``IDLE`` and
+``HOLD`` a pass or block starts only once those 24 cycles have passed, for
+any segment count. A block may start when a bank is full
 and a pass may start. "End of segment" is the last cycle of the slot of a
 segment's last entry, and "end of pass" is the last cycle of entry 255's
 slot. The write buffer register is set to 1 by T1 and toggles at every pass
@@ -859,12 +868,12 @@ counts the ends of last passes (T12 and T13).
    * - T4
      - ``IDLE``
      - ``IDLE``
-     - no block may start
+     - no block may start yet
      -
    * - T5
      - ``IDLE``
      - ``GAP``
-     - a block may start
+     - a block may start, 24 cycles after the last sample read
      - copy configuration, pass 1, toggle write buffer
    * - T6
      - ``GAP``
@@ -909,12 +918,12 @@ counts the ends of last passes (T12 and T13).
    * - T14
      - ``HOLD``
      - ``HOLD``
-     - the pass may not start
+     - the pass may not start yet
      -
    * - T15
      - ``HOLD``
      - ``GAP``
-     - the pass may start
+     - the pass may start, 24 cycles after the last sample read
      - toggle write buffer
 
 A core reset in any state returns the machine to ``INIT`` through T1.

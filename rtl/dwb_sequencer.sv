@@ -148,14 +148,17 @@ module dwb_sequencer (
           state_next = IDLE;
         end
       end
+      // A start from IDLE or HOLD can put its first estimate reads on the
+      // previous pass's last write-backs, which the store's single port
+      // would lose, so it also waits for the write-back counter.
       IDLE: begin
-        if (block_may_start) begin
+        if (block_may_start && writeback_done) begin
           state_next = GAP;
           block_start = 1'b1;
         end
       end
       HOLD: begin
-        if (pass_may_start) begin
+        if (pass_may_start && writeback_done) begin
           state_next = GAP;
           pass_start = 1'b1;
         end

@@ -355,6 +355,9 @@ module dewberry_tb;
   logic [1:0]  b_waiting_resp   = '0;
   bit          r_waiting        = 1'b0;
   logic [33:0] r_waiting_word   = '0;
+  bit          aw_open          = 1'b0;
+  bit          w_open           = 1'b0;
+  bit          ar_open          = 1'b0;
 
   always @(posedge strobe) begin : monitor
     if (cycle > watchdog) begin
@@ -407,11 +410,30 @@ module dewberry_tb;
         b_handshakes++;
         if (b_pending == 0) fail("write response with no write outstanding");
         else b_pending--;
+        aw_open = 1'b0;
+        w_open  = 1'b0;
       end
       if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
         r_handshakes++;
         if (r_pending == 0) fail("read response with no read outstanding");
         else r_pending--;
+        ar_open = 1'b0;
+      end
+
+      // One write and one read at a time: no address or data is taken
+      // before the response of the transfer that it would follow
+      if (!axil_rst_n) {aw_open, w_open, ar_open} = '0;
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        if (aw_open) fail("write address taken before the previous write was answered");
+        aw_open = 1'b1;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        if (w_open) fail("write data taken before the previous write was answered");
+        w_open = 1'b1;
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        if (ar_open) fail("read address taken before the previous read was answered");
+        ar_open = 1'b1;
       end
       if (b_waiting && !axil_reset_seen && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_waiting_resp))
         fail("write response changed or vanished before bready");
@@ -502,8 +524,17 @@ module dewberry_tb;
       if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
       response_seen = s_axil_bvalid === 1'b1;
       axil_drive_point();
-      if (address_done) s_axil_awvalid = 1'b0;
-      if (data_done) s_axil_wvalid = 1'b0;
+
+      // Drive other values on a channel once it has moved, as a master may
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr  = ~address;
+      end
+      if (data_done) begin
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata  = ~data;
+        s_axil_wstrb  = ~strobe_bits;
+      end
 
       // Hold back the second channel until the first is taken or two cycles pass
       if (delay > 0) delay--;
@@ -549,7 +580,10 @@ module dewberry_tb;
       if (!address_done) address_wait++;
       response_seen = s_axil_rvalid === 1'b1;
       axil_drive_point();
-      if (address_done) s_axil_arvalid = 1'b0;
+      if (address_done) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr  = ~address;
+      end
       if (!axil_ready_held) s_axil_rready = response_seen && !done;
       if (++steps > 64) begin
         fail($sformatf("read of %02h got no response", address));
@@ -652,6 +686,9 @@ module dewberry_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
     s_axil_arvalid = 1'b0;
+    aw_open        = 1'b0;
+    w_open         = 1'b0;
+    ar_open        = 1'b0;
     shadow_config  = RESET_CONFIG;
   endtask
 
@@ -1166,7 +1203,146 @@ module dewberry_tb;
     if (met) check_read(SEG_LEN_LOG2, 32'd5, OKAY);
     if (meetings == 0) fail("AW and AR were never taken in one cycle, so the read-before-write rule went untested");
 
+    // The slave's ready outputs toggle while idle, so this phase comes last:
+    // it shifts their phases, which the search for one cycle above depends on.
+    $display("[%0d] requests that wait for the previous response", cycle);
+    check_write(PASS_COUNT, 32'd2, 4'hF, TOGETHER, OKAY);
+    check_write(NOISE_SCALE, 32'd19, 4'hF, TOGETHER, OKAY);
+    waiting_read(PASS_COUNT, 32'd2, NOISE_SCALE, 32'd19);
+    waiting_write(NOISE_SCALE, 32'd23, PASS_COUNT, 32'd4);
+    check_read(NOISE_SCALE, 32'd23, OKAY);
+    check_read(PASS_COUNT, 32'd4, OKAY);
+
     repeat (20) @(posedge clk);
+  endtask
+
+  // Offer a second read as soon as the first address is taken, and hold
+  // rready low for eight cycles. The first response must hold its data, and
+  // the second address must wait for it.
+  task automatic waiting_read(input logic [7:0] first_address, input logic [31:0] first_data,
+                              input logic [7:0] second_address, input logic [31:0] second_data);
+    logic [31:0] data [2];
+    logic [1:0]  response [2];
+    int          answered;
+    int          steps;
+    bit          first_taken;
+    bit          second_taken;
+    longint      answer_at;
+    longint      second_at;
+    axil_acquire();
+    axil_drive_point();
+    r_pending += 2;
+    s_axil_rready  = 1'b0;
+    s_axil_araddr  = first_address;
+    s_axil_arvalid = 1'b1;
+    {first_taken, second_taken} = '0;
+    answered = 0;
+    steps    = 0;
+    while (answered < 2 && steps < 64) begin
+      axil_sample_point();
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        if (!(answered == 0 ? first_taken : second_taken)) fail("read answered before its address was taken");
+        data[answered]     = s_axil_rdata;
+        response[answered] = s_axil_rresp;
+        if (answered == 0) answer_at = cycle;
+        answered++;
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        if (!first_taken) begin
+          first_taken = 1'b1;
+        end else begin
+          second_taken = 1'b1;
+          second_at    = cycle;
+        end
+      end
+      axil_drive_point();
+      steps++;
+      if (first_taken && !second_taken) begin
+        s_axil_araddr  = second_address;
+        s_axil_arvalid = 1'b1;
+      end else begin
+        s_axil_arvalid = !first_taken;
+        if (second_taken) s_axil_araddr = ~second_address;
+      end
+      s_axil_rready = steps >= 8;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b1;
+    axil_release();
+    if (answered < 2) begin
+      fail($sformatf("%0d of two waiting reads answered", answered));
+      r_pending = 0;
+      return;
+    end
+    reads_done += 2;
+    $display("[%0d] second read address taken %0d cycles after the first response", cycle, second_at - answer_at);
+    if (response[0] !== OKAY || data[0] !== first_data || response[1] !== OKAY || data[1] !== second_data)
+      fail($sformatf("waiting reads of %02h and %02h: %08h response %b and %08h response %b, expected %08h and %08h",
+                     first_address, second_address, data[0], response[0], data[1], response[1], first_data,
+                     second_data));
+  endtask
+
+  // Offer a second write address as soon as the first is taken, and the
+  // first data six cycles later, then the second data at once. The second
+  // write must wait for the answer to the first.
+  task automatic waiting_write(input logic [7:0] first_address, input logic [31:0] first_data,
+                               input logic [7:0] second_address, input logic [31:0] second_data);
+    logic [1:0] response [2];
+    int         answered;
+    int         steps;
+    int         address_count;
+    int         data_count;
+    int         data_delay;
+    longint     answer_at;
+    longint     second_at;
+    axil_acquire();
+    axil_drive_point();
+    b_pending += 2;
+    s_axil_awaddr  = first_address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata   = first_data;
+    s_axil_wstrb   = 4'hF;
+    s_axil_wvalid  = 1'b0;
+    answered      = 0;
+    steps         = 0;
+    address_count = 0;
+    data_count    = 0;
+    data_delay    = 0;
+    while (answered < 2 && steps < 64) begin
+      axil_sample_point();
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        if (address_count <= answered || data_count <= answered) fail("write answered before its address and data");
+        response[answered] = s_axil_bresp;
+        if (answered == 0) answer_at = cycle;
+        answered++;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        address_count++;
+        if (address_count == 2) second_at = cycle;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_count++;
+      axil_drive_point();
+      steps++;
+      s_axil_awvalid = address_count < 2;
+      s_axil_awaddr  = address_count == 0 ? first_address : address_count == 1 ? second_address : ~second_address;
+      if (address_count > 0) data_delay++;
+      s_axil_wvalid = data_count < 2 && data_delay >= 6;
+      s_axil_wdata  = data_count == 0 ? first_data : data_count == 1 ? second_data : ~second_data;
+      s_axil_wstrb  = data_count < 2 ? 4'hF : 4'h0;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    axil_release();
+    if (answered < 2) begin
+      fail($sformatf("%0d of two waiting writes answered", answered));
+      b_pending = 0;
+      return;
+    end
+    writes_done += 2;
+    $display("[%0d] second write address taken %0d cycles after the first response", cycle, second_at - answer_at);
+    if (response[0] !== OKAY || response[1] !== OKAY)
+      fail($sformatf("waiting writes to %02h and %02h: responses %b and %b", first_address, second_address,
+                     response[0], response[1]));
   endtask
 
   // Present AW, W and AR so that both address handshakes land in one
@@ -1229,6 +1405,12 @@ module dewberry_tb;
         s_axil_awvalid = !aw_taken && steps >= aw_delay;
         s_axil_wvalid  = !w_taken && steps >= aw_delay;
         s_axil_arvalid = !ar_taken && steps >= ar_delay;
+        if (aw_taken) s_axil_awaddr = ~address;
+        if (w_taken) begin
+          s_axil_wdata = ~data;
+          s_axil_wstrb = 4'h0;
+        end
+        if (ar_taken) s_axil_araddr = ~address;
       end
       axil_release();
       if (!(write_done && read_done)) begin
@@ -1367,6 +1549,33 @@ module dewberry_tb;
     join
     finish_case(0);
     if (!axil_done) axil_cut(1'b0);
+
+    // Pulses far below the minimum length
+    reset_glitch();
+    repeat (12) @(posedge clk);
+    reset_both(4, 4);
+    repeat (4) @(posedge axil_clk);
+    check_reset_values();
+  endtask
+
+  // Pulse both resets for a tenth of a period between two clock edges, so
+  // that no edge samples them. The handshake outputs must still stay 0 up to
+  // the third edge after the ports rise, as after a reset of full length.
+  // What else such a pulse resets is not defined, so a full reset follows.
+  task automatic reset_glitch();
+    axil_acquire();
+    axil_drive_point();
+    rst_n      = 1'b0;
+    axil_rst_n = 1'b0;
+    note_core_reset();
+    note_axil_reset();
+    #(period_ns * 0.1);
+    rst_n      = 1'b1;
+    axil_rst_n = 1'b1;
+    core_quiet = 3;
+    axil_quiet = 3;
+    $display("[%0d] both resets pulsed for %.3f ns between two clock edges", cycle, period_ns * 0.1);
+    axil_release();
   endtask
 
   // Call when axil_rst_n rises. The read goes out in the first cycle after the synchronizer.
@@ -1452,6 +1661,48 @@ module dewberry_tb;
       fail($sformatf("sweep is not one clean switch from reset to written values (%0d switches)", switches));
   endtask
 
+  // Start the second block from IDLE in each cycle around the write-back of
+  // the first block's last segment. Its last beat is held back until the
+  // first block's pass has run plus the given delay.
+  localparam int START_FIRST = 8;
+  localparam int START_LAST  = 24;
+
+  task automatic run_start_window();
+    logic [19:0] config_value;
+    longint      pass_cycles;
+    longint      first_last;
+    int          errors_before;
+    int          missed;
+    watchdog = cycle + 80000;
+    load_case("short");
+    config_value = block_config(processed[0]);
+    if (processed_total != 2 || block_config(processed[1]) != config_value || config_value[7:4] == 4'd8)
+      fail("short needs two blocks of one configuration with several segments");
+    pass_cycles = longint'(config_value[3:0]) * (1024 + 4 * (256 >> config_value[7:4]));
+    missed = 0;
+    for (int delay = START_FIRST; delay <= START_LAST; delay++) begin
+      errors_before = errors;
+      reset_both(6, 4);
+      repeat (4) @(posedge clk);
+      write_config(config_value);
+      @(posedge clk);
+      start_stream(0, 0, 1'b0);
+      in_limit = block_end[processed[0]];
+      wait (in_next >= in_limit);
+      first_last = in_last_cycle;
+      in_limit = beat_total - 1;
+      wait (in_next >= in_limit);
+      wait (cycle >= first_last + pass_cycles + delay);
+      in_limit = beat_total;
+      finish_case(0);
+      if (errors != errors_before) missed++;
+      $display("[%0d] second block's last beat %0d cycles after the first block's pass: %0s", cycle, delay,
+               errors == errors_before ? "matches" : "differs");
+    end
+    if (missed > 0)
+      $display("[%0d] %0d of %0d start cycles differ from the model", cycle, missed, START_LAST - START_FIRST + 1);
+  endtask
+
   // Main
 
   initial begin
@@ -1469,12 +1720,16 @@ module dewberry_tb;
       "framing":     run_framing();
       "powers":      run_powers();
       "stall":       run_stall();
-      "idle":        run_idle();
+      "idle": begin
+        run_idle();
+        run_start_window();
+      end
       "registers":   run_registers();
       "reset_core":  run_reset_core();
       "reset_axil":  run_reset_axil();
       "reset_min":   run_reset_min();
       "reset_sweep": run_reset_sweep();
+      "start_window": run_start_window();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
