@@ -12,12 +12,18 @@ COPIED = ("rtl", "tb", "tests/cases")
 
 
 def relocate(path, out):
-    return str(out / path)
+    return str(out.with_name(out.name.removesuffix(".partial")) / path)
 
 
 def make_sources(name, out, base, eco_dir):
     root = Path.cwd()
-    out = Path(out)
+    final = Path(out)
+    if final.exists():
+        shutil.rmtree(final)
+
+    # Build in a folder of another name, so that a failed build leaves no
+    # description behind
+    out = final.with_name(final.name + ".partial")
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -63,9 +69,10 @@ def make_sources(name, out, base, eco_dir):
     bench["files"] = [relocate(path, out) for path in bench["files"]]
     bench["data"] = [relocate(path, out) for path in bench["data"]]
     defines = [item for item in bench.get("defines", []) if not item.startswith("CASES=")]
-    bench["defines"] = defines + [f'CASES="{out}/tests/cases/"']
+    bench["defines"] = defines + [f'CASES="{final}/tests/cases/"']
     (out / "design.json").write_text(json.dumps(description, indent=2) + "\n")
-    print(f"eco: {out}/design.json written, {len(description['files'])} RTL files")
+    out.rename(final)
+    print(f"eco: {final}/design.json written, {len(description['files'])} RTL files")
 
 
 def restore(description, base):
