@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/dewberry.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-signoff ci-early ci-check-fails
+.PHONY: ci ci-model ci-signoff ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails
 
-ci: ci-model ci-signoff ci-flow equiv ci-early ci-check-fails
+ci: ci-model ci-signoff ci-flow equiv ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails
 	@echo "ci: every step passed"
 
 # Reference model and generated cases
@@ -13,6 +13,8 @@ ci-model:
 	@echo "ci: reference model tests"
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --check --revision eco1
+	python3 model/gen_cases.py --check --revision eco2
 
 # Testbench, coverage and mutants on the RTL
 ci-signoff:
@@ -34,3 +36,23 @@ ci-check-fails: $(BUILD)/5_scan_stitched.odb
 	    --placed-def $(CI_OUT)/moved_pin.def > $(CI_OUT)/moved_pin.log 2>&1; then \
 	    cat $(CI_OUT)/moved_pin.log; echo "ci: the floorplan check passed a misplaced pin"; exit 1; fi
 	grep "s_axis_tdata\[0\]" $(CI_OUT)/moved_pin.log
+
+# Testbench, coverage, mutants and early sign-off of each ECO revision, on
+# its patched RTL and its synthesized netlist
+ci-eco1 ci-eco2: ci-%: %-synth
+	@echo "ci: sign-off of the $* revision's RTL and testbench"
+	signoff run signoff/dewberry_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
+	@echo "ci: early sign-off of the $* revision's synthesized netlist"
+	signoff run signoff/dewberry_$*.toml --early build/$*/synth/dewberry.v --out $(CI_OUT)/$*_early
+
+# Show that a patch that no longer applies exactly stops the ECO build
+ci-eco-patch-fails:
+	@echo "ci: ECO 1 sources from a patch with a changed context line, which must fail"
+	rm -rf $(CI_OUT)/bad_eco
+	mkdir -p $(CI_OUT)/bad_eco
+	cp -r eco/eco1 $(CI_OUT)/bad_eco/eco1
+	sed -i '0,/^ ./s/^ \(.*\)$$/ \1 changed/' $(CI_OUT)/bad_eco/eco1/rtl.patch
+	if python3 scripts/eco_sources.py --name eco1 --out $(CI_OUT)/bad_eco/src --eco-dir $(CI_OUT)/bad_eco \
+	    > $(CI_OUT)/bad_eco/log 2>&1; then \
+	    cat $(CI_OUT)/bad_eco/log; echo "ci: a changed patch still applied"; exit 1; fi
+	grep "does not apply" $(CI_OUT)/bad_eco/log
