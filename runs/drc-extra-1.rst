@@ -44,6 +44,20 @@ each in parallel.
      - 0
      - 161
 
+Route-6
+-------
+
+The base was rebuilt as route-6 (commit ``beb001d``) after the write-back
+start fix, and the same run was repeated on its final GDS:
+
+.. code-block:: text
+
+   signoff run signoff/dewberry_extra_drc.toml --only drc --out build/signoff_extra_drc_route6
+   PASS  drc          3 of 3 items passed, 2781 s
+
+The deck ran the same 862 rules and found no marker. The run took 46
+minutes of wall time on a machine loaded with other runs (load about 25).
+
 Not checked
 -----------
 
