@@ -13,3 +13,4 @@ drc-extra-1,2026-12-25,8232966,sign-off,0.303,0.000,0.015,0,0,1203323,kit's extr
 cts-1,2026-12-25,a622cfd,clock tree (placement estimates),0.156,,-0.155,,,,trunk from each clock pin along the north band and the east channel to taps at the lane strips east column and register file with leaf trees below: clk spread 1.111 ns slow against 0.309 for the route-5 tree at the same estimate; 973 hold buffers in the clock stage against 994; not routed; route-5 tree kept
 route-6,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,base with the write-back start fix rebuilt from a fresh clone by make signoff in 26 minutes; SIGNOFF PASS and every own check passes; hold 26 ps on s_axil_araddr[2]
 drc-extra-2,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,kit's extra DRC rules on the route-6 GDS: 862 rules and no marker in 2781 s under load
+mutants-1,2026-12-25,beb001d,bench,,,,,,,mutant draws default 28/30 17/20 seed 2 26/30 17/20 seed 3 27/30 16/20 on the route-6 RTL; every draw at its bars
