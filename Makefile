@@ -51,6 +51,9 @@ $(BUILD)/$(2).odb: $(BUILD)/$(2).key
 $(1): $(BUILD)/$(2).odb
 endef
 
+# A level made by an ECO stage has no such stages: ECO_LEVEL=1 keeps them
+# from its folder, so that its checks and views read its own final layout.
+ifeq ($(ECO_LEVEL),)
 $(eval $(call stage,floorplan,1_floorplan,$(NETLIST) flow/pins.tcl))
 $(eval $(call stage,scan_replace,2_scan_replaced,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,power_grid,3_power_grid,$(BUILD)/2_scan_replaced.odb))
@@ -65,6 +68,7 @@ $(eval $(call stage,finish,final,$(BUILD)/9_route.odb $(TIMING)))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(BUILD)/stitched.v $(BUILD)/scan_chains.txt: $(BUILD)/5_scan_stitched.odb
+endif
 
 synth: $(NETLIST)
 
@@ -129,13 +133,26 @@ picture-final: $(BUILD)/final.def
 	@echo "picture: doc/images/layout.png, $$(( $$(stat -c %s doc/images/layout.png) / 1024 )) KB"
 
 # Sign-off
-# Every check of the sign-off configuration runs on the streamed layout,
-# then each of the project's own checks. A failure of either fails the target.
+# Every check of each level's sign-off configuration runs on its streamed
+# layout, then each of the project's own checks and the hand-off views. The
+# base comes first, then ECO 1 on the routed base and ECO 2 on the routed
+# ECO 1. A failure at any level fails the target, after every level has run.
 SIGNOFF_CONFIG ?= signoff/dewberry.toml
 SIGNOFF_OUT ?= build/signoff_full
 OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check
+ECO_OWN_CHECKS ?= check-floorplan-final scan-shift-final xcheck clock-report margin-check
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+
+signoff:
+	@status=0; \
+	for level in base eco1 eco2; do \
+	    echo "signoff: level $$level"; \
+	    $(MAKE) signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -145,6 +162,25 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(NETLIST)
 	echo "signoff: hand-off views"; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# $(call eco_signoff,NAME)
+define eco_signoff
+signoff-$(1): $(1)
+	@status=0; \
+	signoff run signoff/dewberry_$(1).toml --out build/signoff_$(1) || status=1; \
+	level="ECO_LEVEL=1 BUILD=build/$(1) CHECK_DIR=build/$(1)/checks CLOCK_SPEF_DIR=build/signoff_$(1)/parasitics \
+	    FLOORPLAN_STAGE=../dewberry/1_floorplan XCHECK_RTL_DIR=build/$(1)/src/rtl \
+	    XCHECK_NETLIST=build/$(1)/synth/dewberry.v SIGNOFF_OUT=build/signoff_$(1) $($(1)_RESERVES)"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "signoff: own check $$$$check of $(1)"; \
+	    $(MAKE) $$$$check $$$$level || status=1; \
+	done; \
+	echo "signoff: hand-off views of $(1)"; \
+	$(MAKE) views $$$$level || status=1; \
+	exit $$$$status
+endef
+$(eval $(call eco_signoff,eco1))
+$(eval $(call eco_signoff,eco2))
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, from the

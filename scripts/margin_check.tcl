@@ -8,9 +8,16 @@ set weight_cells [get_cells -quiet {u_lane*.u_weight.high_* u_lane*.u_weight.low
 set weight [get_pins -quiet -of_objects $weight_cells -filter "direction == input && name == D"]
 set posterior [get_pins -quiet {u_combiner.u_posterior*.u_macro/A_DIN[*]}]
 
+# Take the reserves that this level still keeps for later changes
+# The base keeps 0.8 ns for beam exclusion and 1.5 ns for the LLR format. A
+# change that has been made has spent its reserve, so its stage needs only
+# to meet timing.
+set weight_needed [expr {[info exists ::env(WEIGHT_RESERVE_NS)] ? $::env(WEIGHT_RESERVE_NS) : 0.8}]
+set posterior_needed [expr {[info exists ::env(POSTERIOR_RESERVE_NS)] ? $::env(POSTERIOR_RESERVE_NS) : 1.5}]
+
 set out [open $report w]
 set failed 0
-foreach {name pins needed} [list weight $weight 0.8 posterior_add $posterior 1.5] {
+foreach {name pins needed} [list weight $weight $weight_needed posterior_add $posterior $posterior_needed] {
     if {[llength $pins] == 0} {
         puts "margin: FAIL no endpoints for the $name stage"
         exit 1

@@ -61,10 +61,14 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 # corner of the final layout with the sign-off parasitics
 .PHONY: margin-check
 
+WEIGHT_RESERVE_NS ?= 0.8
+POSTERIOR_RESERVE_NS ?= 1.5
+
 margin-check:
 	@mkdir -p $(CHECK_DIR)
 	BUILD=$(BUILD) SDC=$(SDC) FINAL_CORNER=slow_1p08V_125C \
 	    FINAL_SPEF=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef MARGIN_REPORT=$(CHECK_DIR)/margins.txt \
+	    WEIGHT_RESERVE_NS=$(WEIGHT_RESERVE_NS) POSTERIOR_RESERVE_NS=$(POSTERIOR_RESERVE_NS) \
 	    $(OPENROAD) scripts/margin_check.tcl > $(CHECK_DIR)/margins.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/margins.log; exit 1; }
 	@cat $(CHECK_DIR)/margins.txt
@@ -72,8 +76,10 @@ margin-check:
 # Outline, keep-out, pins, macros and layers of the routed layout
 .PHONY: check-floorplan-final
 
+FLOORPLAN_STAGE ?= 1_floorplan
+
 check-floorplan-final:
-	$(OPENROAD) -python scripts/check_floorplan.py --build $(BUILD) --placed final --routed
+	$(OPENROAD) -python scripts/check_floorplan.py --build $(BUILD) --floorplan $(FLOORPLAN_STAGE) --placed final --routed
 	$(or $(PYTHON_EXE),python3) scripts/check_gds_layers.py --gds $(BUILD)/final.gds
 
 # Show that the GDS layer check fails on a TopMetal2 box added to the final GDS

@@ -1,0 +1,120 @@
+# ECO layout stages
+# ECO 1 is made on the signed-off base layout, ECO 2 on ECO 1's. Each stage
+# copies the changed cones of its revision's netlist into the start's
+# database, places and routes them, and writes the final views and GDS.
+
+ECO1_BUILD ?= build/eco1
+ECO2_BUILD ?= build/eco2
+ECO1_NETLIST ?= $(ECO1_BUILD)/synth/dewberry.v
+ECO2_NETLIST ?= $(ECO2_BUILD)/synth/dewberry.v
+ECO_BASE ?= build/dewberry
+ECO_BASE_NETLIST ?= $(ECO_BASE)/synth/dewberry.v
+
+# The start's timing is read from its sign-off run's parasitics where they
+# are newer than the start, and extracted otherwise.
+ECO1_SPEF_DIR ?= build/signoff_full/parasitics
+ECO2_SPEF_DIR ?= build/signoff_eco1/parasitics
+ECO_CORNER_SPEFS = $(wildcard $(1)/slow_1p08V_125C.spef $(1)/fast_1p32V_m40C.spef)
+
+ECO_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib))
+ECO_FILES = flow/eco_steps.tcl scripts/eco_patch.py flow/setup.tcl flow/settings.tcl \
+	constraints/dewberry_func.sdc constraints/dewberry_shift.sdc \
+	constraints/dewberry_ports.tcl
+ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
+
+.PHONY: eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-scan-shift eco2-scan-shift \
+	eco1-timing-checks eco2-timing-checks
+
+# Setup reserves that each revision still keeps for later changes: ECO 1
+# spends the lane weight stage's, ECO 2 the posterior add stage's
+eco1_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=1.5
+eco2_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=0
+
+# Earlier syntheses whose structure each routed netlist keeps
+eco1_HINT_STAGES = $(ECO_BASE)/synth/stages
+eco2_HINT_STAGES = $(ECO1_BUILD)/synth/stages $(ECO_BASE)/synth/stages
+
+# $(call eco_layout,NAME,BUILD,START,START_NETLIST,NETLIST,SPEF_DIR,FROZEN)
+# The stage is left out where BUILD is the ECO's own folder, as in the
+# synthesis of its revision, so that the base's stage rules own that folder.
+# A FROZEN start, the signed-off base, is hashed into the key but is no
+# prerequisite, so that make never rebuilds the base from a later source.
+ECO_START_FILES = $(1)/final.odb $(1)/final.v $(1)/scan_chains.txt $(2)
+
+define eco_layout
+ifneq ($(BUILD),$(2))
+$(2)/eco.key: $(if $(7),,$(call ECO_START_FILES,$(3),$(4))) $(5) flow/$(1).tcl constraints/dewberry_margins_$(1).sdc $(ECO_FILES) \
+	    $(call ECO_CORNER_SPEFS,$(6)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $(if $(7),$(call ECO_START_FILES,$(3),$(4))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/final.odb: $(2)/eco.key
+	@mkdir -p $(2)/logs $(2)/reports $(2)/patch
+	@echo "flow: $(1) started"
+	@start=$$$$(date +%s); \
+	python3 scripts/eco_patch.py --start-synth $(4) --new-synth $(5) --start-netlist $(3)/final.v \
+	    $$(addprefix --liberty ,$$(ECO_LIBERTY)) --prefix $(1) --work $(2)/patch \
+	    --tcl $(2)/patch/patch.tcl --report $(2)/patch/patch.json 2>&1 | tee $(2)/logs/$(1)_patch.log; \
+	BUILD=$(2) MARGINS_SDC=constraints/dewberry_margins_$(1).sdc ECO_START=$(3)/final.odb ECO_START_CHAINS=$(3)/scan_chains.txt ECO_PATCH=$(2)/patch/patch.tcl \
+	    ECO_SPEF_DIR=$(6) /usr/bin/time -f %M -o $(2)/reports/$(1).kbytes $$(PNR) flow/$(1).tcl 2>&1 \
+	    | tee $(2)/logs/$(1).log; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	echo "flow: $(1) took $$$$seconds s and $$$$(( $$$$(cat $(2)/reports/$(1).kbytes) / 1024 )) MB"; \
+	echo $$$$seconds > $(2)/reports/$(1).seconds
+	@echo "flow: comparing every endpoint of $(2)/final.v with $(5)"
+	@mkdir -p $(2)/compare
+	python3 scripts/eco_patch.py --check $(2)/final.v --new-synth $(5) $$(addprefix --liberty ,$$(ECO_LIBERTY)) \
+	    --work $(2)/compare 2>&1 | tee $(2)/logs/$(1)_compare.log
+
+$(2)/final.def $(2)/final.v $(2)/scan_chains.txt: $(2)/final.odb
+
+# Stream with the base's script and views
+$(2)/final.gds.key: $(2)/final.def scripts/stream_gds.py FORCE
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/final.gds: $(2)/final.gds.key
+	@echo "flow: stream of $(1) started"
+	@start=$$$$(date +%s); \
+	$$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(2)/final.def --top dewberry --tech $$(PLATFORM)/sg13g2.lyt \
+	    --map $$(PLATFORM)/sg13g2.map $$(addprefix --lef ,$$(STREAM_LEFS)) $$(addprefix --gds ,$$(STREAM_GDS)) \
+	    --out $$@ 2>&1 | tee $(2)/logs/stream.log; \
+	echo "flow: stream of $(1) took $$$$(( $$$$(date +%s) - start )) s"
+
+$(1): $(2)/final.gds
+$(1)-gds: $(2)/final.gds
+
+# Prove the routed netlist against the revision's RTL
+$(1)-equiv: $(2)/final.v
+	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
+	    EQUIV_EXTRA_STAGES="$$($(1)_HINT_STAGES)"
+
+# Shift through every chain of the routed netlist
+$(1)-scan-shift: $(2)/final.v $(2)/scan_chains.txt
+	$$(MAKE) scan-shift-final BUILD=$(2) CHECK_DIR=$(2)/checks
+
+# Clock arrivals and stage margins on the stage's own extraction
+$(1)-timing-checks: $(2)/final.def
+	$$(MAKE) clock-report margin-check BUILD=$(2) CLOCK_SPEF_DIR=$(2)/parasitics CHECK_DIR=$(2)/checks \
+	    $$($(1)_RESERVES)
+endif
+endef
+
+# The revisions' netlists come from their synthesis targets
+ifneq ($(BUILD),$(ECO1_BUILD))
+ifeq ($(ECO1_NETLIST),build/eco1/synth/dewberry.v)
+$(ECO1_NETLIST): FORCE
+	$(MAKE) eco1-synth
+endif
+endif
+ifneq ($(BUILD),$(ECO2_BUILD))
+ifeq ($(ECO2_NETLIST),build/eco2/synth/dewberry.v)
+$(ECO2_NETLIST): FORCE
+	$(MAKE) eco2-synth
+endif
+endif
+
+$(eval $(call eco_layout,eco1,$(ECO1_BUILD),$(ECO_BASE),$(ECO_BASE_NETLIST),$(ECO1_NETLIST),$(ECO1_SPEF_DIR),frozen))
+$(eval $(call eco_layout,eco2,$(ECO2_BUILD),$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO2_NETLIST),$(ECO2_SPEF_DIR)))
