@@ -10,10 +10,11 @@ ECO2_NETLIST ?= $(ECO2_BUILD)/synth/dewberry.v
 ECO_BASE ?= build/dewberry
 ECO_BASE_NETLIST ?= $(ECO_BASE)/synth/dewberry.v
 
-# The start's timing is read from its sign-off run's parasitics where they
-# are newer than the start, and extracted otherwise.
+# The start's timing is read from parasitics extracted from it: ECO 1 takes
+# the base sign-off run's, and ECO 2 the extraction that the ECO 1 stage
+# writes, so that ECO 2 does not wait for ECO 1's sign-off.
 ECO1_SPEF_DIR ?= build/signoff_full/parasitics
-ECO2_SPEF_DIR ?= build/signoff_eco1/parasitics
+ECO2_SPEF_DIR ?= $(ECO1_BUILD)/parasitics
 ECO_CORNER_SPEFS = $(wildcard $(1)/slow_1p08V_125C.spef $(1)/fast_1p32V_m40C.spef)
 
 ECO_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -23,13 +24,16 @@ ECO_FILES = flow/eco_steps.tcl scripts/eco_patch.py flow/setup.tcl flow/settings
 	constraints/dewberry_ports.tcl
 ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
 
-.PHONY: eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-scan-shift eco2-scan-shift \
+.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-scan-shift eco2-scan-shift \
 	eco1-timing-checks eco2-timing-checks
 
 # Setup reserves that each revision still keeps for later changes: ECO 1
 # spends the lane weight stage's, ECO 2 the posterior add stage's
 eco1_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=1.5
 eco2_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=0
+
+eco1_FROZEN_REASON = ECO 1 is made on the routed and signed-off base database, and its clock tree and placement are kept
+eco2_FROZEN_REASON = ECO 2 is made on the routed ECO 1 database, and its clock tree and placement are kept
 
 # Earlier syntheses whose structure each routed netlist keeps
 eco1_HINT_STAGES = $(ECO_BASE)/synth/stages
@@ -90,6 +94,11 @@ $(1)-gds: $(2)/final.gds
 $(1)-equiv: $(2)/final.v
 	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
 	    EQUIV_EXTRA_STAGES="$$($(1)_HINT_STAGES)"
+
+# Write the frozen table of the revision's sign-off from the stage's changes
+$(1)-frozen: $(2)/final.odb scripts/frozen_table.py
+	python3 scripts/frozen_table.py --changes $(2)/reports/eco_changes.txt --start $(3)/final.def --name $(1) \
+	    --reason "$$($(1)_FROZEN_REASON)" --out signoff/dewberry_$(1).frozen.toml
 
 # Shift through every chain of the routed netlist
 $(1)-scan-shift: $(2)/final.v $(2)/scan_chains.txt

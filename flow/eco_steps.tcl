@@ -1017,6 +1017,25 @@ puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "timing_rounds $timing_rounds"
 puts $summary [format "shift_hold %.3f" $shift_hold]
 close $summary
+# List the start cells that changed and the new registers
+# The sign-off's frozen check names these, and its exceptions are written
+# from this list.
+set changes [open $reports/eco_changes.txt w]
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts $changes "removed $name"
+    } elseif {[concat [$inst getLocation] [$inst getOrient]] ne $place} {
+        puts $changes "moved $name"
+    } elseif {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+        puts $changes "resized $name"
+    }
+}
+foreach entry $eco_new_registers {
+    puts $changes "register [lindex $entry 0]"
+}
+close $changes
+
 puts "flow: $added cells added, $removed_count removed, $resized resized, $moved start instances moved"
 puts "flow: $rerouted nets rerouted, wiring changed on $rewired_nets nets"
 if {$moved > $eco_move_limit} {

@@ -1,5 +1,5 @@
 # Dewberry-MRC sign-off configuration of ECO 1 (beam exclusion) on the routed base
-include = "signoff/dewberry.limits.toml"
+include = ["signoff/dewberry.limits.toml", "signoff/dewberry_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 patience = 3
 
@@ -65,11 +65,9 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# Frozen start of the change
-[frozen]
-start = "build/dewberry/final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "ECO 1 is made on the routed and signed-off base database, whose clock tree and placement stay as they are"
+# The frozen table, with the cells that the change removed, moved or
+# resized and its new registers, is generated into dewberry_eco1.frozen.toml
+# by make eco1-frozen
 
 [[goal]]
 figure = "cells_moved"

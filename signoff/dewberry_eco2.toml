@@ -1,5 +1,5 @@
 # Dewberry-MRC sign-off configuration of ECO 2 (LLR format) on the routed ECO 1 revision, so both ECOs
-include = "signoff/dewberry.limits.toml"
+include = ["signoff/dewberry.limits.toml", "signoff/dewberry_eco2.frozen.toml"]
 design = "build/eco2/src/design.json"
 patience = 3
 
@@ -65,11 +65,9 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# Frozen start of the change
-[frozen]
-start = "build/eco1/final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "ECO 2 is made on the routed ECO 1 database, whose clock tree and placement stay as they are"
+# The frozen table, with the cells that the change removed, moved or
+# resized and its new registers, is generated into dewberry_eco2.frozen.toml
+# by make eco2-frozen
 
 [[goal]]
 figure = "cells_moved"
