@@ -92,10 +92,77 @@ Scan
 
 In scan shift, drive ``scan_en`` and ``scan_mode`` to 1 and both clock ports
 with the same 25 MHz scan clock in phase, and hold both resets inactive.
-The 8 chains run from ``scan_in[k]`` to ``scan_out[k]`` with 1,190 or 1,191
+The 8 chains run from ``scan_in[k]`` to ``scan_out[k]`` with 1,196 or 1,197
 flops each. Chain 5 starts in the ``axil_clk`` domain and passes a lockup
 latch before it enters the ``clk`` domain. The scan outputs are 0 whenever
 ``scan_mode`` is 0. The SRAMs' BIST ports are tied off inside the block.
+
+ECO revisions
+-------------
+
+The ECO 1 revision (beam exclusion) is made on the routed base layout, and
+the ECO 2 revision (LLR format) on the routed ECO 1 layout. ``make eco1``
+and ``make eco2`` build them into ``build/eco1/`` and ``build/eco2/``. Each
+keeps the placement and clock tree of its start: no start cell moves, and
+new cells take free sites only. The outline, keep-out, pins, supply
+stripes and port budgets are those of the base, so a chip that takes the
+base takes either revision in the same place.
+
+What changes at the ports is given in the interface page, section ECO
+revisions. ECO 1 makes ``BEAM_THRESHOLD`` at ``0x10`` a read-write field
+``T``, which reads 0 after reset, and with ``T`` at 0 the block behaves as
+the base. A beam whose held segment power is below ``2**T`` is left out of
+that segment. ECO 2 rounds each LLR half away from zero and saturates the
+posterior at every add, so each half of an egress word lies in -127 to 127
+(``0xFF81`` to ``0x007F``) and its value can differ from the base's by the
+rounding. Each rule still waits for its approval: beam exclusion by the
+ground-station customer, and the LLR format by the decoder team. Take the
+revision whose rules have been approved.
+
+``make views`` builds the same set of views for each revision:
+``build/dewberry/views/`` for the base, and with ``ECO_LEVEL=1
+BUILD=build/eco1`` or ``BUILD=build/eco2`` (and that level's ``CHECK_DIR``
+and ``SIGNOFF_OUT``, as ``make signoff`` passes them) into
+``build/eco1/views/`` and ``build/eco2/views/``. The ECO 2 revision is the
+cumulative one, with both changes.
+
+ECO 1 adds 26 flops to the scan chains, and ECO 2 adds none. Shift the
+chains as for the base, with these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Base
+     - ECO 1 and ECO 2
+   * - 0
+     - 1,197
+     - 1,197
+   * - 1
+     - 1,197
+     - 1,197
+   * - 2
+     - 1,197
+     - 1,203
+   * - 3
+     - 1,196
+     - 1,199
+   * - 4
+     - 1,196
+     - 1,205
+   * - 5
+     - 1,196
+     - 1,204
+   * - 6
+     - 1,196
+     - 1,196
+   * - 7
+     - 1,196
+     - 1,196
+
+Chain 5 still starts in the ``axil_clk`` domain, which holds the 8 new
+``T`` flops, and passes the lockup latch before it enters the ``clk``
+domain.
 
 Power
 -----
