@@ -795,11 +795,15 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] $sram_clock_pins
 # length. Setup
 # is repaired with the global route's margin, since the placement's
 # estimates of the new wires run short of the routed ones.
+# Repair the new nets' slew and capacitance with a margin of 20%, because
+# sign-off's extraction read 314 fF on a new wire that this stage's
+# extraction kept under the limit of 300 fF
+set eco_limit_margin 20
 estimate_parasitics -placement
 start_parasitics
 hold_start 1
 set locked [lock_start]
-repair_design -max_wire_length $eco_max_wire_length
+repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 puts "flow: repairing setup and hold on the new nets"
 repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
@@ -879,7 +883,7 @@ while {$timing_rounds < 2} {
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] $sram_clock_pins
     hold_start 1
     set locked [lock_start]
-    repair_design -max_wire_length $eco_max_wire_length
+    repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
     if {$setup_misses} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
     }
