@@ -10,67 +10,106 @@ with four beam lanes and 14 SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run route-5 (`make picture-final`):
-four lane strips of ping and pong sample SRAMs with their estimate stores,
-the posterior SRAMs of the combiner in the east column, and the keep-out at
-the southeast corner.
+The picture shows the routed base layout of run route-6
+(`make picture-final`): four lane strips of ping and pong sample SRAMs with
+their estimate stores, the posterior SRAMs of the combiner in the east
+column, and the keep-out at the southeast corner.
+
+## Release 1.0
+
+Release 1.0 is commit `52a33fd` for the design, its layouts and its
+figures; later commits add only records and documents. It holds three
+levels, each built by `make signoff` from a clean checkout:
+
+| Level | What it is | Sign-off configuration |
+| --- | --- | --- |
+| Base | the frozen RTL with the write-back start fix, routed (route-6) | `signoff/dewberry.toml` |
+| ECO 1 | beam exclusion, made on the routed base | `signoff/dewberry_eco1.toml` |
+| ECO 2 | the LLR format, made on the routed ECO 1, so the cumulative revision | `signoff/dewberry_eco2.toml` |
+
+The base and both ECO levels pass every check of the sign-off command and
+every own check (floorplan with the GDS layer check, scan shift through all
+8 chains, four-state reset, clock report, stage margins, and the top-level
+check of the views). The release bars (`--release`) are the subject of
+runs/signoff-3.rst. Both ECO rules still wait for their approval, beam
+exclusion by the ground-station customer and the LLR format by the decoder
+team (doc/integration.rst).
 
 ## Targets and results
 
-The base revision is **signed off**: the sign-off command gives SIGNOFF PASS
-on the routed layout of route-5, and every one of the project's own checks
-passes (runs/signoff-2.rst). `make signoff` on a fresh clone of commit
-`5be68ba` rebuilt it in 17 minutes with the same figures, and the release
-bars (`--release`) pass as well. Neither ECO has
-been made, so the cumulative ECO revision does not exist yet.
+Base is route-6 at commit `beb001d`; ECO 1 and ECO 2 are the ECO stages at
+commit `52a33fd` (runs/route-6.rst, runs/eco-1.rst, runs/eco-2.rst). Sign-off
+figures are from the whole sign-off runs of those layouts (build folders
+`signoff_full`, `signoff_eco1`, `signoff_eco2`).
 
-| Target | Limit | Result | Run, commit |
-| --- | --- | --- | --- |
-| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns | +0.303 ns | signoff-2, `8232966` |
-| Hold, `func`, fast 1.32 V -40 C | >= 0 | +0.015 ns | signoff-2, `8232966` |
-| Setup and hold, `shift`, 40 ns | >= 0 | +18.364 ns and +0.015 ns | signoff-2, `8232966` |
-| Throughput | at most 1,088 cycles a pass | 1,088 (`bench_pass_cycles`) | signoff-2, `8232966` |
-| Lane weight stage setup slack | >= 0.8 ns | 1.253 ns | own margin check, `8232966` |
-| Posterior add stage setup slack | >= 1.5 ns | 1.910 ns | own margin check, `8232966` |
-| Static IR drop per rail | at most 3% | 0.17% | signoff-2, `8232966` |
-| DRC, LVS, antenna, routing | no marker | clean | signoff-2, `8232966` |
-| Synthesized cells | at most 93,000 (the size check allows 1.5 times the planned 62,000) | 59,511 | signoff-2, `8232966` |
-| Placed cells | about 31,000 planned | 73,440 | signoff-2, `8232966` |
-| Starting utilization, keep-out removed | 46% | 45.96% | place-1, `4b39da8` |
-| Outline | 1.25:1 | die 2386.08 x 1908.90 um | place-1, `4b39da8` |
-| Clock insertion gap, `clk` to `axil_clk` | at most 0.3625 ns | 0.054 ns slow, 0.089 typical, 0.086 fast | own clock report, `8232966` |
-| Clock tree spread | at most 0.725 ns | 0.497 ns (`clk`, slow) | own clock report, `8232966` |
-| Testbench, coverage, mutants | sign-off bars | pass (12 runs, 27 of 30 and 16 of 20 mutants) | signoff-2, `8232966` |
-| Scan shift through all 8 chains | every chain | pass on the routed netlist | own scan check, `8232966` |
-| Power on the workload | not limited | 111.9 mW | signoff-2, `8232966` |
-| ECO 1 and ECO 2 | sign-off, at most 400 moved instances each | not made | |
+| Target | Limit | Base | ECO 1 | ECO 2 (cumulative) |
+| --- | --- | --- | --- | --- |
+| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns | +0.395 ns | +0.180 ns | +0.180 ns |
+| Hold, `func`, fast 1.32 V -40 C | >= 0 | +0.026 ns | +0.033 ns | +0.033 ns |
+| Setup and hold, `shift`, 40 ns | >= 0 | +18.176 and +0.026 ns | +17.895 and +0.033 ns | +17.895 and +0.033 ns |
+| Throughput (`bench_pass_cycles`) | at most 1,088 cycles a pass | 1,088 | 1,088 | 1,088 |
+| Lane weight stage setup slack | 0.8 ns kept in the base, then spent by ECO 1 | 1.338 ns | 1.330 ns | 1.330 ns |
+| Posterior add stage setup slack | 1.5 ns kept until ECO 2 spends it | 2.003 ns | 2.003 ns | 0.196 ns |
+| Static IR drop per rail | at most 3% | 0.21% | 0.215% | 0.215% |
+| DRC, LVS, antenna, routing | no marker | clean | clean | clean |
+| Kit's extra DRC rules | no marker | clean (runs/drc-extra-1.rst) | not run | see runs/signoff-3.rst |
+| Synthesized cells | at most 93,000 (the size check allows 1.5 times the planned 62,000) | 59,542 | 59,424 | 59,566 |
+| Placed cells | about 31,000 planned | 73,434 | 73,825 | 74,160 |
+| Outline (locked at RTL freeze) | die 4,554,700 to 4,554,800 um2 | 2386.08 x 1908.90 um | same | same |
+| Clock insertion gap, `clk` to `axil_clk` | at most 0.3625 ns | 0.051 ns slow, 0.080 at most | 0.056 ns slow, 0.084 at most | 0.057 ns slow, 0.084 at most |
+| Clock tree spread, `clk` and `axil_clk`, slow | at most 0.725 ns | 0.546 and 0.184 ns | 0.634 and 0.340 ns | 0.634 and 0.340 ns |
+| Testbench, coverage, mutants | sign-off bars | pass, 28 of 30 and 17 of 20 | pass, 28 of 30 and 17 of 20 | pass, 28 of 30 and 17 of 20 |
+| Scan shift through all 8 chains | every chain | pass | pass | pass |
+| Power on the workload | not limited | 112.2 mW | 112.6 mW | 112.7 mW |
+| Start cells moved by the ECO | at most 400 | | 0 | 0 |
+| Cells added, removed, resized | | | 643, 252, 0 | 468, 133, 0 |
+| Final netlist against the ECO's synthesized netlist | proved | | equal (sign-off `equiv`) | equal (sign-off `equiv`) |
+| Final netlist against the ECO's RTL | proved | proved | proved, 870 register next states by random runs (sign-off `rtl`) | proved, 871 by random runs |
 
-## RTL freeze
+Thin margins: hold at the fast corner is 26 ps on the base and 33 ps on
+both ECO levels, on the AXI4-Lite address input `s_axil_araddr[2]`. After
+ECO 2 the posterior add stage keeps 0.196 ns, as planned, because ECO 2
+spends that stage's reserve. No other slack is under 50 ps. The new flops
+of ECO 1 hang on existing clock leaves, which widens the spread of `clk`
+from 0.546 to 0.634 ns and of `axil_clk` from 0.184 to 0.340 ns.
 
-The RTL is frozen at the RTL of commit `83dae9f`, unchanged since. At the
-freeze `LANES` is 4, the design has 59,511 synthesized and 74,412 placed
-cells, and the outline is fixed at a die of 2386.08 x 1908.90 um with a
-core of 2339.04 x 1871.10 um, the 1.25:1 rectangle that 46% starting
-utilization gives with the keep-out taken out (doc/floorplan.rst). Later RTL
-changes need a reason from a report, a review or a failing test.
+## The ECOs' start
+
+The RTL was frozen at commit `83dae9f` with the outline above and changed
+once since, for the write-back start fault that the testbench found
+(doc/design_review.rst, row 30). The RTL and scripts of commit `beb001d`
+build the ECOs' start database, route-6. Since then the base's RTL and layout scripts are unchanged; later
+commits add the ECO stages, checks and records, which leave the base's
+build as it is.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its
-cases, the RTL at full size, the testbench (twelve runs, with coverage and
-mutants), the constraints of both modes, synthesis, the layout flow to GDS,
-the hand-off views (`make views`: GDS, netlist, LEF abstract, Liberty at
-three corners, SPEF, SDC), and the whole sign-off of the base revision with
-the own checks.
+Closed: the specification and interface with both ECO rules, the reference
+model with both ECOs as options, the RTL at full size, the testbench
+(twelve runs, coverage and mutants at the default draw and seeds 2 and 3),
+the constraints of both modes, synthesis, the layout flow to GDS, the base
+sign-off with the own checks, the ECO patches of RTL, testbench and cases,
+the ECO layout stages on the routed database, and the sign-off of both ECO
+levels with their frozen tables and moved-cell goals.
 
-Open: both ECOs, their sign-off configurations and their patches. The hold
-slack at the fast corner is thin (15 ps, on an AXI4-Lite input path). The
-views have not been checked at a top level. `LANES` is fixed at 4,
-because fewer lanes miss the pass limit, and the RTL refuses any other
-value (runs/synth-1.rst). The lane is 2.2 times the plan's cell estimate,
-so the design is about twice the planned size. The mutant draw of seed 2
-catches 25 of 30, one short of the bar, and the sign-off configuration uses
-the default draw (tb/README.rst). The kit's extra DRC rules were not run.
+Open:
+
+* The project's own equivalence job against the patched RTL
+  (`make eco1-equiv`, `make eco2-equiv`) is the subject of runs/eco-1.rst
+  and runs/eco-2.rst. The sign-off command's own `equiv` and `rtl` checks
+  pass on both ECO levels, and its `rtl` check rests on random runs for
+  about 870 register next states of each.
+* The clock tree is route-5's kind, built by the tree builder. A trunk
+  structure was derived and tried and did not beat it (runs/cts-1.rst); a
+  second structure, with the SRAMs clocked ahead of their write registers,
+  was not tried.
+* `LANES` is fixed at 4, because fewer lanes miss the pass limit
+  (doc/specification.rst, section Size as built). The design is about twice
+  the planned size.
+* The ECO 1 rule is about 280 gates and ECO 2 about 90, against the plan's
+  estimates of 120 and 60 (eco/README.rst).
+* The views have been checked in the project's own small top level, not in
+  the chip's.
 
 ## Using the repository
 
@@ -81,12 +120,14 @@ their versions in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, testbench with coverage and mutants, flow through scan stitching, equivalence of the stitched netlist with the RTL, early sign-off of both modes, floorplan check |
-| `make place` | synthesis and layout through detailed placement |
-| `make gds` | the routed and streamed layout |
-| `make signoff` | the whole sign-off run on the layout, then the own checks (floorplan, scan shift, four-state reset, clock report, stage margins) |
-| `make picture` and `make picture-final` | pictures of the placed and the routed layout |
-| `make views` | the hand-off views in `build/dewberry/views/` |
+| `make ci` | the test command: model tests and cases of all three levels, testbench with coverage and mutants of the base and both ECO revisions, flow through scan stitching, equivalence of the stitched netlist with the RTL, early sign-off of the base and of both ECO netlists, and the bad-input checks |
+| `make place` | synthesis and layout of the base through detailed placement |
+| `make gds` | the routed and streamed base layout |
+| `make eco1` and `make eco2` | the ECO stages on the routed base and on the routed ECO 1, to GDS |
+| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins) and the views |
+| `make eco1-equiv` and `make eco2-equiv` | the equivalence job of each ECO's routed netlist against its patched RTL (up to an hour each) |
+| `make picture` and `make picture-final` | pictures of the placed and the routed base layout |
+| `make views` | the hand-off views of the base in `build/dewberry/views/`, with the top-level check |
 | `signoff run signoff/dewberry.toml --only lock,design,bench --out build/bench` | the testbench alone |
 
 Make `build/` a link to a folder outside the checkout if you want builds to
@@ -97,14 +138,15 @@ changes.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review, floorplan derivation |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | specification, interface, design review, floorplan derivation, integration notes |
+| `rtl/` | SystemVerilog of the base, one module per file |
+| `eco/` | the ECO patches of RTL and testbench, and the ECO cases |
 | `tb/` | top-level testbench and its test plan |
 | `model/` | bit-accurate reference model and case generator |
-| `tests/cases/` | cases generated by the model |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage |
+| `tests/` | cases of the base, scan shift and four-state reset benches, own checks |
+| `constraints/` | SDC of the `func` and `shift` modes, layout margins |
+| `flow/` | layout scripts, one per stage, and the ECO stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | floorplan and scan check |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configurations of the three levels, frozen tables and the locked limits |
+| `scripts/` | floorplan, GDS layer, view, scan and ECO scripts |
+| `runs/` | run table, sign-off figures and run records |
