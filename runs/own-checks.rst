@@ -34,6 +34,29 @@ commands below repeat each case.
      - the routed base itself
      - ``FAIL mean insertion gap above 0.362 ns`` at 2.963 ns, which stands
        as a pending item
+   * - GDS layers (``scripts/check_gds_layers.py``, part of
+       ``make check-floorplan-final``)
+     - the final GDS with a 10 x 60 um box added on TopMetal2
+       (``make check-gds-layers-fails``)
+     - ``check: FAIL TopMetal2 (134/0) shape at 100.00 100.00 um``, exit 1
+   * - Views at a top level (``scripts/check_views.py``, part of
+       ``make views``)
+     - the abstract with the pin ``s_axis_tdata[0]`` moved to Metal2
+       (``make views-check-fails``)
+     - ``views: FAIL pin s_axis_tdata[0] on Metal2, the west edge takes
+       Metal3``, exit 1. A first form of the check, with ideal clocks at
+       the top, failed the base's real views by -0.97 ns setup and -1.58 ns
+       hold, because the model's clock tree delay was then left out; the
+       top's clocks are now propagated
+   * - ECO sources (``scripts/eco_sources.py``)
+     - ECO 1's RTL patch with one context line changed
+       (``make ci-eco-patch-fails``)
+     - ``eco: ... rtl.patch does not apply``, exit 1. ``make ci`` repeats it
+       on every landing
+   * - ECO endpoint check (``scripts/eco_patch.py --check``)
+     - not run on a bad input; the sign-off command's ``equiv`` check proves
+       the same netlists
+     - not shown
 
 To repeat the margin case:
 
