@@ -54,9 +54,10 @@ commands below repeat each case.
      - ``eco: ... rtl.patch does not apply``, exit 1. ``make ci`` repeats it
        on every landing
    * - ECO endpoint check (``scripts/eco_patch.py --check``)
-     - not run on a bad input; the sign-off command's ``equiv`` check proves
-       the same netlists
-     - not shown
+     - the base's routed netlist checked against the ECO 1 synthesized
+       netlist, which it does not implement
+     - ``eco_patch: check: 22962 endpoints, 52 missing, 0 extra, 713
+       differ``, exit 1
 
 To repeat the margin case:
 
