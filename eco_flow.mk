@@ -24,7 +24,7 @@ ECO_FILES = flow/eco_steps.tcl scripts/eco_patch.py flow/setup.tcl flow/settings
 	constraints/dewberry_ports.tcl
 ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
 
-.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-scan-shift eco2-scan-shift \
+.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-equiv-synth eco2-equiv-synth eco1-scan-shift eco2-scan-shift \
 	eco1-timing-checks eco2-timing-checks
 
 # Setup reserves that each revision still keeps for later changes: ECO 1
@@ -94,6 +94,13 @@ $(1)-gds: $(2)/final.gds
 $(1)-equiv: $(2)/final.v
 	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
 	    EQUIV_EXTRA_STAGES="$$($(1)_HINT_STAGES)"
+
+# Prove the revision's synthesized netlist against its RTL. With the
+# sign-off's equiv check, which proves the routed netlist against this
+# netlist, it makes a second way from the routed netlist to the RTL.
+$(1)-equiv-synth: $(2)/synth/dewberry.v
+	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/synth/dewberry.v \
+	    EQUIV_DIR=$(2)/eqcheck_synth
 
 # Write the frozen table of the revision's sign-off from the stage's changes
 $(1)-frozen: $(2)/final.odb scripts/frozen_table.py
