@@ -14,3 +14,4 @@ cts-1,2026-12-25,a622cfd,clock tree (placement estimates),0.156,,-0.155,,,,trunk
 route-6,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,base with the write-back start fix rebuilt from a fresh clone by make signoff in 26 minutes; SIGNOFF PASS and every own check passes; hold 26 ps on s_axil_araddr[2]
 drc-extra-2,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,kit's extra DRC rules on the route-6 GDS: 862 rules and no marker in 2781 s under load
 mutants-1,2026-12-25,beb001d,bench,,,,,,,mutant draws default 28/30 17/20 seed 2 26/30 17/20 seed 3 27/30 16/20 on the route-6 RTL; every draw at its bars
+cts-2,2026-12-25,4237209,clock tree (placement estimates),0.516,,0.035,,,,SRAM clock entries moved up the clk tree through one buffer each so the SRAMs lead the mean register arrival by 0.15 ns at slow: clk spread 0.445 ns slow against 0.263 for the route-6 tree; 914 hold buffers in the clock stage against 1076; not routed; route-6 tree kept
