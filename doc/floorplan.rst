@@ -347,6 +347,32 @@ is balanced the same way, so ``axil_clk`` needs no delay cells at its root.
 The run record Clock trunk trial gives its figures against the
 default tree, which it did not beat.
 
+SRAM clock lead
+---------------
+
+Most hold buffers pad the SRAMs' data and address inputs, whose write paths
+have more than 5 ns of setup slack. A second structure therefore kept the
+register trees and clocked the SRAMs ahead of the registers that write
+them. Each SRAM's entry into the ``clk`` tree (four estimate store gates,
+two sample bank gates and the two posterior SRAMs) gets one buffer whose
+input is moved up the tree, one net at a time, until the SRAMs lead the mean
+register arrival by the chosen amount. Only nets with fewer than 8 loads
+and an even number of inverters above the leaf are taken.
+
+Full hold at the estimate stores would need a lead of 0.86 ns at the slow
+corner. The spread limit allows far less. The late end of ``clk`` on
+route-6 is 2.224 ns at the slow corner, so the SRAMs, once they are the
+early end, must arrive after 2.224 - 0.725 = 1.499 ns routed. With 0.03 ns
+for the routed wires, a 0.05 ns reserve and the early and late derates,
+this leaves a lead of at most 0.14 ns against the mean register arrival of
+1.886 ns, and the trial used 0.15 ns.
+
+The route-6 SRAM clocks already lie inside the registers' range, so any
+lead makes them the early end of the tree. The lead saved 162 of the clock
+stage's 1,076 hold buffers and widened the ``clk`` spread from 0.263 to
+0.445 ns at the slow corner. It did not beat the tree builder's tree on
+spread and was not routed (run record SRAM clock lead trial).
+
 Running the flow
 ----------------
 

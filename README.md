@@ -99,10 +99,12 @@ Open:
   and runs/eco-2.rst. The sign-off command's own `equiv` and `rtl` checks
   pass on both ECO levels, and its `rtl` check rests on random runs for
   about 870 register next states of each.
-* The clock tree is route-5's kind, built by the tree builder. A trunk
-  structure was derived and tried and did not beat it (runs/cts-1.rst); a
-  second structure, with the SRAMs clocked ahead of their write registers,
-  was not tried.
+* The clock tree is route-5's kind, built by the tree builder. Two other
+  structures were derived and tried at the clock stage and neither beat it:
+  a trunk to taps at the lane strips (runs/cts-1.rst), and the SRAMs
+  clocked 0.15 ns ahead of their write registers, which saved 162 of 1,076
+  hold buffers but widened the `clk` spread from 0.263 to 0.445 ns
+  (runs/cts-2.rst). Neither was routed.
 * `LANES` is fixed at 4, because fewer lanes miss the pass limit
   (doc/specification.rst, section Size as built). The design is about twice
   the planned size.
