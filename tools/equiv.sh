@@ -66,8 +66,8 @@ open(sys.argv[2], "w").write(head + body)
 PYTHON
 
 # Take the synthesis stages as hints where they exist
-# A netlist made by an ECO keeps the structure of the synthesis that its
-# start came from, so the stages of the earlier syntheses are hints too.
+# The job takes one folder of stages. A second folder names the same middle
+# netlists, which the job refuses, so earlier syntheses are not offered.
 hints=""
 if [ -d "$SYNTH_STAGES" ]; then
     cp -r "$SYNTH_STAGES" "$work/in/stages"
@@ -75,17 +75,6 @@ if [ -d "$SYNTH_STAGES" ]; then
 else
     echo "equiv: no synthesis stages in $SYNTH_STAGES, so the proof runs without hints"
 fi
-count=0
-for stages in ${EQUIV_EXTRA_STAGES:-}; do
-    if [ ! -d "$stages" ]; then
-        echo "equiv: no synthesis stages in $stages"
-        exit 1
-    fi
-    count=$((count + 1))
-    cp -r "$stages" "$work/in/stages_$count"
-    hints="${hints:+$hints, }'in/stages_$count'"
-    echo "equiv: hints also from $stages"
-done
 [ -n "$hints" ] && hints="hints: [$hints]"
 
 # Write the job. Two clocks need control_rule off, which leaves glitches on

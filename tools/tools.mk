@@ -24,12 +24,11 @@ $(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_MARGINS) constraint
 EQUIV_NETLIST ?= $(BUILD)/stitched.v
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
-EQUIV_EXTRA_STAGES ?=
 EQUIV_DIR ?= $(BUILD)/eqcheck
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(BUILD)/synth/dewberry.v
 	RTL_FILES="$(RTL_FILES)" EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
-	    SYNTH_STAGES=$(BUILD)/synth/stages EQUIV_EXTRA_STAGES="$(EQUIV_EXTRA_STAGES)" \
+	    SYNTH_STAGES=$(BUILD)/synth/stages \
 	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    tools/equiv.sh
