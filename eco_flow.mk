@@ -35,10 +35,6 @@ eco2_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=0
 eco1_FROZEN_REASON = ECO 1 is made on the routed and signed-off base database, and its clock tree and placement are kept
 eco2_FROZEN_REASON = ECO 2 is made on the routed ECO 1 database, and its clock tree and placement are kept
 
-# Earlier syntheses whose structure each routed netlist keeps
-eco1_HINT_STAGES = $(ECO_BASE)/synth/stages
-eco2_HINT_STAGES = $(ECO1_BUILD)/synth/stages $(ECO_BASE)/synth/stages
-
 # $(call eco_layout,NAME,BUILD,START,START_NETLIST,NETLIST,SPEF_DIR,FROZEN)
 # The stage is left out where BUILD is the ECO's own folder, as in the
 # synthesis of its revision, so that the base's stage rules own that folder.
@@ -91,9 +87,11 @@ $(1): $(2)/final.gds
 $(1)-gds: $(2)/final.gds
 
 # Prove the routed netlist against the revision's RTL
+# An hour left three compare points of each revision undecided, so the job
+# gets the full two hours.
 $(1)-equiv: $(2)/final.v
 	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
-	    EQUIV_EXTRA_STAGES="$$($(1)_HINT_STAGES)"
+	    EQUIV_WALL_S=7200
 
 # Prove the revision's synthesized netlist against its RTL. With the
 # sign-off's equiv check, which proves the routed netlist against this
