@@ -13,3 +13,17 @@ dewberry,setup_slack_ns,0.39517
 dewberry,synth_cells,59542
 dewberry,timed_endpoints,41166
 dewberry,wire_length_um,3.90243e+06
+dewberry_eco1,bench_pass_cycles,1088
+dewberry_eco1,cell_area_um2,1.21187e+06
+dewberry_eco1,core_area_um2,4.37658e+06
+dewberry_eco1,die_area_um2,4.55479e+06
+dewberry_eco1,excepted_endpoints,32
+dewberry_eco1,exceptions,10
+dewberry_eco1,hold_slack_ns,0.032907
+dewberry_eco1,max_delays_ns,21.75
+dewberry_eco1,period_ns,7.25
+dewberry_eco1,power_mw,112.597
+dewberry_eco1,setup_slack_ns,0.179518
+dewberry_eco1,synth_cells,59424
+dewberry_eco1,timed_endpoints,41674
+dewberry_eco1,wire_length_um,4.01231e+06
