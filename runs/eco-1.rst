@@ -179,13 +179,25 @@ Sign-off
 
 ``make signoff-eco1`` ran the sign-off into ``build/signoff_eco1`` and then
 the project's own checks. Every sign-off check that applies passed except
-the record check, because ``runs/signoff.csv`` has no row for ECO 1 yet, so
-ECO 1 is not signed off:
+the record check, because ``runs/signoff.csv`` had no row for ECO 1 yet.
+The sign-off was then run again with ``--record`` into
+``build/record_eco1``, which wrote the row and gave SIGNOFF PASS with the
+same figures. A first record run, beside two equivalence jobs, was stopped
+by the kernel for lack of memory after the power check. The second ran
+with 8 cores. The first run ended with:
 
 .. code-block:: text
 
    SIGNOFF FAIL dewberry_eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
    error run: runs/signoff.csv has no row for dewberry_eco1: run once with --record, and commit it
+
+The record run ended with:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dewberry_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

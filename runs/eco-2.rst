@@ -145,13 +145,23 @@ Sign-off
 
 ``make signoff-eco2`` ran the sign-off into ``build/signoff_eco2`` and then
 the project's own checks. As for ECO 1, every sign-off check that applies
-passed except the record check, because ``runs/signoff.csv`` has no row for
-ECO 2 yet, so ECO 2 is not signed off:
+passed except the record check, because ``runs/signoff.csv`` had no row for
+ECO 2 yet. The sign-off was then run again with ``--record`` into
+``build/record_eco2``, which wrote the row and gave SIGNOFF PASS with the
+same figures. The first run ended with:
 
 .. code-block:: text
 
    SIGNOFF FAIL dewberry_eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
    error run: runs/signoff.csv has no row for dewberry_eco2: run once with --record, and commit it
+
+The record run ended with:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dewberry_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
