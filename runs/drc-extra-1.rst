@@ -58,9 +58,37 @@ start fix, and the same run was repeated on its final GDS:
 The deck ran the same 862 rules and found no marker. The run took 46
 minutes of wall time on a machine loaded with other runs (load about 25).
 
+Cumulative ECO revision
+-----------------------
+
+The same run was made on the final GDS of ECO 2, the cumulative revision,
+from its own extra-rules configuration, which differs from the ECO 2
+configuration only in ``[decks] extra_rules``. The GDS was rebuilt at
+commit ``318d7ed`` with the same figures as the ECO 2 record:
+
+.. code-block:: text
+
+   signoff run signoff/dewberry_eco2_extra_drc.toml --only drc --out build/signoff_extra_drc_eco2
+   PASS  drc          3 of 3 items passed, 3562 s
+
+The deck ran the same 862 rules, and the sign-off counts no violation. The
+run took 59 minutes of wall time beside two sign-off runs and two
+equivalence jobs.
+
+Markers inside the SRAMs
+------------------------
+
+The wells part of the deck writes 516 markers of rule NW.b1 (PWell width
+between NWell regions of different nets) into its report
+(``drc/wells.lyrdb``), in this run and in the base's. Each marker was
+checked against the outlines of the 14 SRAM macros in the final DEF, and
+all 516 lie inside them. The sign-off reads the kit's SRAMs as black boxes
+and does not count shapes inside them, so "no marker" above means no
+marker in the block's own layout. The same 516 markers appear in the
+standard deck's wells report of every sign-off run of the three levels.
+
 Not checked
 -----------
 
 The SRAM macros are the kit's and are read as black boxes. Density was not
-checked by this run, as in the base configuration. The same run is needed
-on the cumulative ECO revision's GDS at release.
+checked by these runs, as in the base configuration.

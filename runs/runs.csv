@@ -15,3 +15,4 @@ route-6,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,base with the 
 drc-extra-2,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,kit's extra DRC rules on the route-6 GDS: 862 rules and no marker in 2781 s under load
 mutants-1,2026-12-25,beb001d,bench,,,,,,,mutant draws default 28/30 17/20 seed 2 26/30 17/20 seed 3 27/30 16/20 on the route-6 RTL; every draw at its bars
 cts-2,2026-12-25,4237209,clock tree (placement estimates),0.516,,0.035,,,,SRAM clock entries moved up the clk tree through one buffer each so the SRAMs lead the mean register arrival by 0.15 ns at slow: clk spread 0.445 ns slow against 0.263 for the route-6 tree; 914 hold buffers in the clock stage against 1076; not routed; route-6 tree kept
+drc-extra-3,2026-12-25,318d7ed,sign-off,0.180,0.000,0.033,0,0,1215330,kit's extra DRC rules on the ECO 2 (cumulative) GDS: 862 rules and no violation counted in 3562 s under load; the wells report holds 516 NW.b1 markers all inside the SRAM macros
