@@ -84,8 +84,9 @@ between NWell regions of different nets) into its report
 checked against the outlines of the 14 SRAM macros in the final DEF, and
 all 516 lie inside them. The sign-off reads the kit's SRAMs as black boxes
 and does not count shapes inside them, so "no marker" above means no
-marker in the block's own layout. The same 516 markers appear in the
-standard deck's wells report of every sign-off run of the three levels.
+marker in the block's own layout. The standard deck's wells report holds
+516 NW.b1 markers too, in the sign-off runs of all three levels and in the
+base's release run.
 
 Not checked
 -----------
