@@ -165,14 +165,28 @@ patched synthesized netlist and passed (6 of 6 items). Its ``rtl`` check
 also passed, but 870 of its 32,549 compare points rest on 20,000 random
 cycles rather than a proof (``build/signoff_eco1/report.json``).
 
-The project's equivalence job against the patched RTL (``make
-eco1-equiv``, 3,600 s) is not yet run on the final netlists. On earlier
-ECO 1 netlists it found no difference but left 171 compare points
-undecided, so it failed. The undecided points are wide arithmetic cones.
-In the routed netlist they keep the structure of the base's synthesis,
-while the job's hints described only the patched synthesis, which rebuilt
-them. The job now also takes the base's synthesis stages as hints
-(``tools/equiv.sh``).
+The project's equivalence job proves the ECO 1 synthesized netlist
+against the patched RTL (``make eco1-equiv-synth``). It took 18 s and
+gave:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+With the sign-off's ``equiv`` check above, this proves the routed netlist
+equal to the patched RTL by way of the synthesized netlist, with scan held
+off and glitches on the clocks and resets not looked for.
+
+The same job on the routed netlist directly (``make eco1-equiv``) is
+harder. The likely cause is that the routed netlist keeps the base's
+synthesis in every unchanged cone, while the job's hints describe only the
+patched synthesis.
+With 3,600 s it found no difference but left 3 compare points undecided
+(``_3170_[8]`` to ``[10]`` of ECO 1, ``_3299_[8]`` to ``[10]`` of ECO 2, in
+the reference's naming), down from 171 on earlier netlists, so it failed.
+The base's synthesis stages, offered as a second folder of hints, were
+refused by the job (two guides naming the same middle netlists), so the
+job now takes only the revision's own stages. RESULT7200
 
 Sign-off
 --------

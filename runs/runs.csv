@@ -16,3 +16,8 @@ drc-extra-2,2026-12-25,beb001d,sign-off,0.395,0.000,0.026,0,0,1205800,kit's extr
 mutants-1,2026-12-25,beb001d,bench,,,,,,,mutant draws default 28/30 17/20 seed 2 26/30 17/20 seed 3 27/30 16/20 on the route-6 RTL; every draw at its bars
 cts-2,2026-12-25,4237209,clock tree (placement estimates),0.516,,0.035,,,,SRAM clock entries moved up the clk tree through one buffer each so the SRAMs lead the mean register arrival by 0.15 ns at slow: clk spread 0.445 ns slow against 0.263 for the route-6 tree; 914 hold buffers in the clock stage against 1076; not routed; route-6 tree kept
 drc-extra-3,2026-12-25,318d7ed,sign-off,0.180,0.000,0.033,0,0,1215330,kit's extra DRC rules on the ECO 2 (cumulative) GDS: 862 rules and no violation counted in 3562 s under load; the wells report holds 516 NW.b1 markers all inside the SRAM macros
+eco-1,2026-12-25,52a33fd,GDS,0.180,0.000,0.033,0,0,1211870,ECO 1 stage on the routed base: 643 cells added 252 removed 0 resized 0 moved and 26 new flops; whole sign-off failed only record for want of a row
+eco-2,2026-12-25,52a33fd,GDS,0.180,0.000,0.033,0,0,1215330,ECO 2 stage on the routed ECO 1: 468 cells added 133 removed 0 resized 0 moved; posterior add stage 0.196 ns; whole sign-off failed only record for want of a row
+signoff-3-base,2026-12-25,318d7ed,sign-off,0.395,0.000,0.026,0,0,1205770,make signoff from an empty build folder gave route-6's figures; --record renewed the base row and --release gave SIGNOFF PASS
+signoff-3-eco1,2026-12-25,318d7ed,sign-off,0.180,0.000,0.033,0,0,1211870,ECO 1 rebuilt with eco-1's figures; --record gave SIGNOFF PASS on its second run after the first was stopped for lack of memory; --release SIGNOFF PASS
+signoff-3-eco2,2026-12-25,318d7ed,sign-off,0.180,0.000,0.033,0,0,1215330,ECO 2 rebuilt with eco-2's figures; --record and --release gave SIGNOFF PASS

@@ -17,9 +17,8 @@ column, and the keep-out at the southeast corner.
 
 ## Release 1.0
 
-Release 1.0 is commit `52a33fd` for the design, its layouts and its
-figures; later commits add only records and documents. It holds three
-levels, each built by `make signoff` from a clean checkout:
+Release 1.0 holds three levels, each built by `make signoff` from the
+committed files:
 
 | Level | What it is | Sign-off configuration |
 | --- | --- | --- |
@@ -27,20 +26,26 @@ levels, each built by `make signoff` from a clean checkout:
 | ECO 1 | beam exclusion, made on the routed base | `signoff/dewberry_eco1.toml` |
 | ECO 2 | the LLR format, made on the routed ECO 1, so the cumulative revision | `signoff/dewberry_eco2.toml` |
 
-The base and both ECO levels pass every check of the sign-off command and
-every own check (floorplan with the GDS layer check, scan shift through all
-8 chains, four-state reset, clock report, stage margins, and the top-level
-check of the views). The release bars (`--release`) are the subject of
-runs/signoff-3.rst. Both ECO rules still wait for their approval, beam
-exclusion by the ground-station customer and the LLR format by the decoder
-team (doc/integration.rst).
+The design, its layout scripts and constraints are those of commit
+`52a33fd`; later commits add checks, records and documents and leave the
+three layouts as they are. The figures below come from the rebuild at
+commit `318d7ed` with an empty build folder, which gave the same figures as
+the first runs of each level (runs/signoff-3.rst). Each level gives SIGNOFF
+PASS in its record run (`--record`) and again with the release bars
+(`--release`), and passes every own check (floorplan with the GDS layer
+check, scan shift through all 8 chains, four-state reset, clock report,
+stage margins, and the top-level check of the views). Both ECO rules still
+wait for their approval, beam exclusion by the ground-station customer and
+the LLR format by the decoder team (doc/integration.rst).
 
 ## Targets and results
 
-Base is route-6 at commit `beb001d`; ECO 1 and ECO 2 are the ECO stages at
-commit `52a33fd` (runs/route-6.rst, runs/eco-1.rst, runs/eco-2.rst). Sign-off
-figures are from the whole sign-off runs of those layouts (build folders
-`signoff_full`, `signoff_eco1`, `signoff_eco2`).
+Base is route-6 (first built at commit `beb001d`); ECO 1 and ECO 2 are the
+ECO stages (first made at commit `52a33fd`) (runs/route-6.rst,
+runs/eco-1.rst, runs/eco-2.rst). Sign-off figures are from the record runs
+of the rebuild at commit `318d7ed` (build folders `record_base`,
+`record_eco1`, `record_eco2`, runs/signoff-3.rst), equal to those of the
+first runs.
 
 | Target | Limit | Base | ECO 1 | ECO 2 (cumulative) |
 | --- | --- | --- | --- | --- |
@@ -52,7 +57,7 @@ figures are from the whole sign-off runs of those layouts (build folders
 | Posterior add stage setup slack | 1.5 ns kept until ECO 2 spends it | 2.003 ns | 2.003 ns | 0.196 ns |
 | Static IR drop per rail | at most 3% | 0.21% | 0.215% | 0.215% |
 | DRC, LVS, antenna, routing | no marker | clean | clean | clean |
-| Kit's extra DRC rules | no marker | clean (runs/drc-extra-1.rst) | not run | see runs/signoff-3.rst |
+| Kit's extra DRC rules | no marker | clean (runs/drc-extra-1.rst) | not run | clean (runs/drc-extra-1.rst) |
 | Synthesized cells | at most 93,000 (the size check allows 1.5 times the planned 62,000) | 59,542 | 59,424 | 59,566 |
 | Placed cells | about 31,000 planned | 73,434 | 73,825 | 74,160 |
 | Outline (locked at RTL freeze) | die 4,554,700 to 4,554,800 um2 | 2386.08 x 1908.90 um | same | same |
