@@ -15,29 +15,6 @@ The picture shows the routed base layout of run route-6
 their estimate stores, the posterior SRAMs of the combiner in the east
 column, and the keep-out at the southeast corner.
 
-## Release 1.0
-
-Release 1.0 holds three levels, each built by `make signoff` from the
-committed files:
-
-| Level | What it is | Sign-off configuration |
-| --- | --- | --- |
-| Base | the frozen RTL with the write-back start fix, routed (route-6) | `signoff/dewberry.toml` |
-| ECO 1 | beam exclusion, made on the routed base | `signoff/dewberry_eco1.toml` |
-| ECO 2 | the LLR format, made on the routed ECO 1, so the cumulative revision | `signoff/dewberry_eco2.toml` |
-
-The design, its layout scripts and constraints are those of commit
-`52a33fd`; later commits add checks, records and documents and leave the
-three layouts as they are. The figures below come from the rebuild at
-commit `318d7ed` with an empty build folder, which gave the same figures as
-the first runs of each level (runs/signoff-3.rst). Each level gives SIGNOFF
-PASS in its record run (`--record`) and again with the release bars
-(`--release`), and passes every own check (floorplan with the GDS layer
-check, scan shift through all 8 chains, four-state reset, clock report,
-stage margins, and the top-level check of the views). Both ECO rules still
-wait for their approval, beam exclusion by the ground-station customer and
-the LLR format by the decoder team (doc/integration.rst).
-
 ## Targets and results
 
 Base is route-6 (first built at commit `beb001d`); ECO 1 and ECO 2 are the
@@ -78,14 +55,37 @@ spends that stage's reserve. No other slack is under 50 ps. The new flops
 of ECO 1 hang on existing clock leaves, which widens the spread of `clk`
 from 0.546 to 0.634 ns and of `axil_clk` from 0.184 to 0.340 ns.
 
+## Release 1.0
+
+Release 1.0 holds three levels, each built by `make signoff` from the
+committed files:
+
+| Level | What it is | Sign-off configuration |
+| --- | --- | --- |
+| Base | the frozen RTL with the write-back start fix, routed (route-6) | `signoff/dewberry.toml` |
+| ECO 1 | beam exclusion, made on the routed base | `signoff/dewberry_eco1.toml` |
+| ECO 2 | the LLR format, made on the routed ECO 1, so the cumulative revision | `signoff/dewberry_eco2.toml` |
+
+The design, its layout scripts and constraints are those of commit
+`52a33fd`; later commits add checks, records and documents and leave the
+three layouts as they are. The figures below come from the rebuild at
+commit `318d7ed` with an empty build folder, which gave the same figures as
+the first runs of each level (runs/signoff-3.rst). Each level gives SIGNOFF
+PASS in its record run (`--record`) and again with the release bars
+(`--release`), and passes every own check (floorplan with the GDS layer
+check, scan shift through all 8 chains, four-state reset, clock report,
+stage margins, and the top-level check of the views). Both ECO rules still
+wait for their approval, beam exclusion by the ground-station customer and
+the LLR format by the decoder team (doc/integration.rst).
+
 ## The ECOs' start
 
 The RTL was frozen at commit `83dae9f` with the outline above and changed
 once since, for the write-back start fault that the testbench found
 (doc/design_review.rst, row 30). The RTL and scripts of commit `beb001d`
-build the ECOs' start database, route-6. Since then the base's RTL and layout scripts are unchanged; later
-commits add the ECO stages, checks and records, which leave the base's
-build as it is.
+build the ECOs' start database, route-6. Since then the base's RTL and
+layout scripts are unchanged; later commits add the ECO stages, checks and
+records, which leave the base's build as it is.
 
 ## What is closed and what is open
 
