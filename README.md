@@ -132,7 +132,8 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make gds` | the routed and streamed base layout |
 | `make eco1` and `make eco2` | the ECO stages on the routed base and on the routed ECO 1, to GDS |
 | `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins) and the views |
-| `make eco1-equiv` and `make eco2-equiv` | the equivalence job of each ECO's routed netlist against its patched RTL (up to an hour each) |
+| `make eco1-equiv-synth` and `make eco2-equiv-synth` | the equivalence job of each ECO's synthesized netlist against its patched RTL (under a minute) |
+| `make eco1-equiv` and `make eco2-equiv` | the same job on each ECO's routed netlist (up to two hours each) |
 | `make picture` and `make picture-final` | pictures of the placed and the routed base layout |
 | `make views` | the hand-off views of the base in `build/dewberry/views/`, with the top-level check |
 | `signoff run signoff/dewberry.toml --only lock,design,bench --out build/bench` | the testbench alone |
