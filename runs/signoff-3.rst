@@ -93,6 +93,29 @@ its figures compared with the record rows:
 The ECO levels' goals include the moved-cell count, 0 of at most 400 on
 each. No row stands in ``signoff/pending`` or ``tb/pending``.
 
+Rebuilt from a fresh clone
+--------------------------
+
+Once the record rows were committed, ``make signoff`` was run on a fresh
+clone of commit ``24475f9``, with an empty home folder and an empty build
+folder. It built the base, ECO 1 and ECO 2 and ran the whole sign-off and
+the own checks of each level in 81 minutes (4,836 s), with two equivalence
+jobs beside it. Every level gave SIGNOFF PASS with its figures equal to the
+record rows, and every own check passed:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make signoff rc=0 in 4836 s
+
+The clone had no locked limits beside it, so ``lock`` was not applicable
+there.
+
 The kit's extra DRC rules
 -------------------------
 
@@ -106,10 +129,10 @@ revision). ECO 1's GDS alone was not run with them.
 What these runs do not cover
 ----------------------------
 
-The rebuild ran in the working checkout, not in a fresh clone, and with the
-machine's home folder. The release bars leave the kit's extra DRC rules
-out of a block of over 10,000 cells, so these were run separately, on the
-base's GDS and on the cumulative revision's GDS above.
-The sign-off's ``rtl`` check rests on random cycles for about 700 to 880
-compare points of each level. The equivalence of each ECO's routed netlist
-with its RTL is given in the ECO run records.
+The record and release runs were made in the working checkout. The release
+bars leave the kit's extra DRC rules out of a block of over 10,000 cells,
+so these were run separately, on the base's GDS and on the cumulative
+revision's GDS above. The sign-off's ``rtl`` check rests on random cycles
+for 870 to 883 compare points of each level in the record runs. The
+equivalence of each ECO's routed netlist with its RTL is given in the ECO
+run records.

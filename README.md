@@ -70,7 +70,9 @@ The design, its layout scripts and constraints are those of commit
 `52a33fd`; later commits add checks, records and documents and leave the
 three layouts as they are. The figures below come from the rebuild at
 commit `318d7ed` with an empty build folder, which gave the same figures as
-the first runs of each level (runs/signoff-3.rst). Each level gives SIGNOFF
+the first runs of each level, and `make signoff` on a fresh clone of
+commit `24475f9` reproduced them on all three levels with SIGNOFF PASS
+(runs/signoff-3.rst). Each level gives SIGNOFF
 PASS in its record run (`--record`) and again with the release bars
 (`--release`), and passes every own check (floorplan with the GDS layer
 check, scan shift through all 8 chains, four-state reset, clock report,
