@@ -91,7 +91,9 @@ its figures compared with the record rows:
    SIGNOFF PASS dewberry_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 The ECO levels' goals include the moved-cell count, 0 of at most 400 on
-each. No row stands in ``signoff/pending`` or ``tb/pending``.
+each. ``signoff/pending`` holds two rows of the project's own, for the
+equivalence job on each ECO's routed netlist (the ECO run records), which
+no sign-off check reads. ``tb/pending`` has no row.
 
 Rebuilt from a fresh clone
 --------------------------

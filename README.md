@@ -45,8 +45,9 @@ first runs.
 | Power on the workload | not limited | 112.2 mW | 112.6 mW | 112.7 mW |
 | Start cells moved by the ECO | at most 400 | | 0 | 0 |
 | Cells added, removed, resized | | | 643, 252, 0 | 468, 133, 0 |
-| Final netlist against the ECO's synthesized netlist | proved | | equal (sign-off `equiv`) | equal (sign-off `equiv`) |
-| Final netlist against the ECO's RTL | proved | proved | proved, 870 register next states by random runs (sign-off `rtl`) | proved, 871 by random runs |
+| Routed netlist against the synthesized netlist, sign-off `equiv` | proved | proved | proved | proved |
+| Routed netlist against the RTL, sign-off `rtl` | proved | pass, 870 of 32,471 compare points by random cycles | pass, 870 of 32,549 by random cycles | pass, 883 of 32,549 by random cycles |
+| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI) | synthesized netlist proved; routed netlist open, 3 compare points undecided in 3,600 s | synthesized netlist proved; routed netlist open, 3 undecided in 3,600 s |
 
 Thin margins: hold at the fast corner is 26 ps on the base and 33 ps on
 both ECO levels, on the AXI4-Lite address input `s_axil_araddr[2]`. After
@@ -101,11 +102,15 @@ levels with their frozen tables and moved-cell goals.
 
 Open:
 
-* The project's own equivalence job against the patched RTL
-  (`make eco1-equiv`, `make eco2-equiv`) is the subject of runs/eco-1.rst
-  and runs/eco-2.rst. The sign-off command's own `equiv` and `rtl` checks
-  pass on both ECO levels, and its `rtl` check rests on random runs for
-  about 870 register next states of each.
+* The equivalence job does not finish on the ECOs' routed netlists
+  (`make eco1-equiv`, `make eco2-equiv`): it found no difference but left
+  3 compare points of each undecided in 3,600 s, and 171 and 184 in a
+  7,200 s run that restarted for lack of memory (runs/eco-1.rst,
+  runs/eco-2.rst, and `signoff/pending`). Each ECO's synthesized netlist is
+  proved equal to its patched RTL by the same job, and the sign-off's
+  `equiv` check proves the routed netlist equal to the synthesized one.
+  The sign-off's `rtl` check rests on random cycles for about 880 compare
+  points of each level.
 * The clock tree is route-5's kind, built by the tree builder. Two other
   structures were derived and tried at the clock stage and neither beat it:
   a trunk to taps at the lane strips (runs/cts-1.rst), and the SRAMs
