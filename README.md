@@ -67,17 +67,18 @@ committed files:
 | ECO 1 | beam exclusion, made on the routed base | `signoff/dewberry_eco1.toml` |
 | ECO 2 | the LLR format, made on the routed ECO 1, so the cumulative revision | `signoff/dewberry_eco2.toml` |
 
-The design, its layout scripts and constraints are those of commit
-`52a33fd`; later commits add checks, records and documents and leave the
-three layouts as they are. The figures below come from the rebuild at
-commit `318d7ed` with an empty build folder, which gave the same figures as
-the first runs of each level, and `make signoff` on a fresh clone of
-commit `24475f9` reproduced them on all three levels with SIGNOFF PASS
-(runs/signoff-3.rst). Each level gives SIGNOFF
-PASS in its record run (`--record`) and again with the release bars
+Release 1.0 is declared at the commit that holds this README. Its design,
+layout scripts and constraints are those of commit `52a33fd`; later commits
+add checks, records and documents and leave the three layouts as they are.
+The figures above come from the rebuild at commit `318d7ed` with an empty
+build folder, which gave the same figures as the first runs of each level,
+and `make signoff` on a fresh clone of commit `24475f9` reproduced them on
+all three levels with SIGNOFF PASS (runs/signoff-3.rst). Each level gives
+SIGNOFF PASS in its record run (`--record`) and again with the release bars
 (`--release`), and passes every own check (floorplan with the GDS layer
 check, scan shift through all 8 chains, four-state reset, clock report,
-stage margins, and the top-level check of the views). Both ECO rules still
+stage margins, and the top-level check of the views). The equivalence job
+on the routed ECO netlists stays open (below). Both ECO rules still
 wait for their approval, beam exclusion by the ground-station customer and
 the LLR format by the decoder team (doc/integration.rst).
 
