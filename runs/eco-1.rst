@@ -189,8 +189,9 @@ refused by the job (two guides naming the same middle netlists), so the
 job now takes only the revision's own stages. Given the full 7,200 s, the job
 was stopped once by the kernel for lack of memory while sign-off runs went
 on beside it, started again without the hints, and ended with 171 compare
-points undecided and no difference found. A third run of 7,200 s was
-started with less beside it, and its outcome is not part of this record.
+points undecided and no difference found. A third run of 7,200 s, with
+only a sign-off run beside it and no restart, ended with 44 compare points
+undecided and again no difference found.
 The direct proof therefore stays open, in ``signoff/pending``
 under ``eco1-equiv``, and the proof by way of the synthesized netlist
 stands in for it.

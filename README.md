@@ -105,8 +105,9 @@ Open:
 
 * The equivalence job does not finish on the ECOs' routed netlists
   (`make eco1-equiv`, `make eco2-equiv`): it found no difference but left
-  3 compare points of each undecided in 3,600 s, and 171 and 184 in a
-  7,200 s run that restarted for lack of memory (runs/eco-1.rst,
+  3 compare points of each undecided in 3,600 s, 171 and 184 in a
+  7,200 s run that restarted for lack of memory, and 44 and 56 in a
+  7,200 s run without a restart (runs/eco-1.rst,
   runs/eco-2.rst, and `signoff/pending`). Each ECO's synthesized netlist is
   proved equal to its patched RTL by the same job, and the sign-off's
   `equiv` check proves the routed netlist equal to the synthesized one.
