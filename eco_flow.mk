@@ -98,7 +98,7 @@ $(1)-equiv: $(2)/final.v
 # netlist, it makes a second way from the routed netlist to the RTL.
 $(1)-equiv-synth: $(2)/synth/dewberry.v
 	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/synth/dewberry.v \
-	    EQUIV_DIR=$(2)/eqcheck_synth
+	    EQUIV_DIR=$(2)/equiv_synth
 
 # Write the frozen table of the revision's sign-off from the stage's changes
 $(1)-frozen: $(2)/final.odb scripts/frozen_table.py

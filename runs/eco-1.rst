@@ -167,31 +167,48 @@ cycles rather than a proof (``build/signoff_eco1/report.json``).
 
 The project's equivalence job proves the ECO 1 synthesized netlist
 against the patched RTL (``make eco1-equiv-synth``). It took 18 s and
-gave:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+proved them equivalent, with the registers free rather than paired one to one
+and ``scan_en`` held at 0 (the verdict line is kept with the tools' log
+excerpts, ``tools/logs/equiv.rst``).
 
 With the sign-off's ``equiv`` check above, this proves the routed netlist
 equal to the patched RTL by way of the synthesized netlist, with scan held
 off and glitches on the clocks and resets not looked for.
 
-The same job on the routed netlist directly (``make eco1-equiv``) is
-harder. The likely cause is that the routed netlist keeps the base's
-synthesis in every unchanged cone, while the job's hints describe only the
-patched synthesis.
-With 3,600 s it found no difference but left 3 compare points undecided
-(``_3170_[8]`` to ``[10]`` of ECO 1, ``_3299_[8]`` to ``[10]`` of ECO 2, in
+The same job on the routed netlist directly (``make eco1-equiv``) does
+not end. With 3,600 s it found no difference but left 3 compare points
+undecided (``_3170_[8]`` to ``[10]`` of ECO 1, ``_3299_[8]`` to ``[10]`` of ECO 2, in
 the reference's naming), down from 171 on earlier netlists, so it failed.
-The base's synthesis stages, offered as a second folder of hints, were
-refused by the job (two guides naming the same middle netlists), so the
-job now takes only the revision's own stages. Given the full 7,200 s, the job
-was stopped once by the kernel for lack of memory while sign-off runs went
-on beside it, started again without the hints, and ended with 171 compare
-points undecided and no difference found. A third run of 7,200 s, with
-only a sign-off run beside it and no restart, ended with 44 compare points
-undecided and again no difference found.
+Given the full 7,200 s, the job was stopped once by the kernel for lack of
+memory while sign-off runs went on beside it, started again without the
+hints, and ended with 171 compare points undecided and no difference
+found. A third run of 7,200 s, with only a sign-off run beside it and no
+restart, ended with 44 compare points undecided and again no difference
+found.
+
+The first guess at the cause was that the routed netlist keeps the base's
+synthesis in every unchanged cone, while the job's hints describe only the
+patched synthesis. Three more runs of 7,200 s, 4 threads each, tested it:
+
+* The base's synthesis stages as the only hints: 55 compare points
+  undecided, no difference.
+* Several hint folders, the ECO 1 stages first and the base's second, each with its middle
+  netlists renamed so that the job reads them all (two folders that name
+  the same middle netlists are refused): 58 undecided, no difference.
+* The base's own routed netlist (route-6) against the base RTL, with the
+  base's own stages as hints: 106 undecided, no difference.
+
+The last run rules the guess out: the base's routed netlist, whose every
+cone comes from the synthesis that the hints describe, is no easier. The
+open points of every run are product bits of the lane multipliers
+(``u_weight.low_i`` and ``u_update.cross_high`` of one lane). In the one
+such cone compared cell by cell, ``u_lane0.u_weight.low_i[10]``, the routed
+base netlist differs from the scan-stitched one only in buffers and
+inverters (31 taken out, 26 put in) and in gate sizes, all from the clock
+and routing stages' repair. The scan-stitched netlist is proved in 19 s
+(``make equiv``, in CI). The runs are recorded in runs/equiv-1.rst, and
+their verdict lines in ``tools/logs/equiv.rst``.
+
 The direct proof therefore stays open, in ``signoff/pending``
 under ``eco1-equiv``, and the proof by way of the synthesized netlist
 stands in for it.

@@ -47,7 +47,7 @@ first runs.
 | Cells added, removed, resized | | | 643, 252, 0 | 468, 133, 0 |
 | Routed netlist against the synthesized netlist, sign-off `equiv` | proved | proved | proved | proved |
 | Routed netlist against the RTL, sign-off `rtl` | proved | pass, 870 of 32,471 compare points by random cycles | pass, 870 of 32,549 by random cycles | pass, 883 of 32,549 by random cycles |
-| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI) | synthesized netlist proved; routed netlist open, 3 compare points undecided in 3,600 s | synthesized netlist proved; routed netlist open, 3 undecided in 3,600 s |
+| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI); routed netlist not proved, 106 undecided in 7,200 s (runs/equiv-1.rst) | synthesized netlist proved; routed netlist open, 44 compare points undecided in 7,200 s | synthesized netlist proved; routed netlist open, 51 undecided in 7,200 s |
 
 Thin margins: hold at the fast corner is 26 ps on the base and 33 ps on
 both ECO levels, on the AXI4-Lite address input `s_axil_araddr[2]`. After
@@ -104,13 +104,17 @@ levels with their frozen tables and moved-cell goals.
 Open:
 
 * The equivalence job does not finish on the ECOs' routed netlists
-  (`make eco1-equiv`, `make eco2-equiv`): it found no difference but left
-  3 compare points of each undecided in 3,600 s, 171 and 184 in a
-  7,200 s run that restarted for lack of memory, and 44 and 56 in a
-  7,200 s run without a restart (runs/eco-1.rst,
-  runs/eco-2.rst, and `signoff/pending`). Each ECO's synthesized netlist is
-  proved equal to its patched RTL by the same job, and the sign-off's
-  `equiv` check proves the routed netlist equal to the synthesized one.
+  (`make eco1-equiv`, `make eco2-equiv`). It finds no difference, but it
+  leaves compare points undecided: 3 of each ECO at best, in a 3,600 s run,
+  and 44 to 58 of ECO 1 and 51 to 111 of ECO 2 in the runs of 7,200 s
+  without a restart, whichever synthesis stages it takes as hints; the base's own
+  routed netlist leaves 106 in 7,200 s (runs/equiv-1.rst, runs/eco-1.rst,
+  runs/eco-2.rst, and `signoff/pending`). The open points are product bits
+  of the lane multipliers, whose routed cones differ from the scan-stitched
+  ones only by the repair's buffers, inverters and sizes; the ECO is not the
+  cause. Each ECO's synthesized netlist is proved equal to its patched RTL
+  by the same job, and the sign-off's `equiv` check proves the routed
+  netlist equal to the synthesized one.
   The sign-off's `rtl` check rests on random cycles for about 880 compare
   points of each level.
 * The clock tree is route-5's kind, built by the tree builder. Two other
