@@ -4,7 +4,7 @@ Equivalence of the routed netlists
 This record holds the runs of the project's equivalence job on routed
 netlists, made to find why the job does not end on the ECO netlists
 (``make eco1-equiv``, ``make eco2-equiv``). Every run below took 7,200 s
-with 4 threads on the databases of commit ``318d7ed`` (the rebuild of
+(the two without hints 5,400 s) with 4 threads on the databases of commit ``318d7ed`` (the rebuild of
 runs/signoff-3.rst, equal to the layouts of the release), used 8.7 to
 9.9 GB, found no difference and ended undecided. The verdict lines are kept
 with the tools' log excerpts (``tools/logs/equiv.rst``).
@@ -47,13 +47,26 @@ Runs
      - the base's
      - 108
      - 106
+   * - ECO 1 routed, 5,400 s
+     - none
+     -
+     - 3
+   * - ECO 2 routed, 5,400 s
+     - none
+     -
+     - 3
 
-An earlier run of ``make eco1-equiv`` and ``make eco2-equiv`` with
-3,600 s left only 3 points of each undecided (runs/eco-1.rst,
-runs/eco-2.rst). Its job named two hint folders whose middle netlists had
-the same names; which of them it read was not recorded. The counts thus
-differ between runs by more than the budgets explain, and the cause of that
-spread was not found.
+Two more runs of ``tools/equiv.sh`` on the routed ECO netlists, with no
+hints (``SYNTH_STAGES`` pointing nowhere) and 5,400 s, left only 3 points of
+each undecided: ``u_lane1.u_weight.low_i`` bits 8 to 10 in the reference's
+naming, ``_3170_`` of ECO 1 and ``_3299_`` of ECO 2. An earlier run of
+``make eco1-equiv`` and ``make eco2-equiv`` with 3,600 s had left the same 3
+points; its job named two hint folders whose middle netlists had the same
+names, so the job most likely read no hints there either. On a routed
+netlist the hints therefore cost more than they give: their share of the
+budget ends without a result, and the search that follows has less time.
+The next step is a run without hints and a longer budget; ``make
+ecoN-equiv`` still offers the revision's stages.
 
 For comparison, the same job on the base's scan-stitched netlist, which is
 what ``make equiv`` and CI prove, ends EQUIVALENT in 19 s, and on the ECO
@@ -116,3 +129,4 @@ check proves the routed netlist equal to the synthesized one. The direct
 proof stays open in ``signoff/pending`` (``eco1-equiv``, ``eco2-equiv``)
 and in the README. Not tried: budgets over 7,200 s, more than 4 threads,
 and a hint folder written from the routed netlist's own cones.
+The no-hint runs were not given more than 5,400 s.

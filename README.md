@@ -47,7 +47,7 @@ first runs.
 | Cells added, removed, resized | | | 643, 252, 0 | 468, 133, 0 |
 | Routed netlist against the synthesized netlist, sign-off `equiv` | proved | proved | proved | proved |
 | Routed netlist against the RTL, sign-off `rtl` | proved | pass, 870 of 32,471 compare points by random cycles | pass, 870 of 32,549 by random cycles | pass, 883 of 32,549 by random cycles |
-| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI); routed netlist not proved, 106 undecided in 7,200 s (runs/equiv-1.rst) | synthesized netlist proved; routed netlist open, 44 compare points undecided in 7,200 s | synthesized netlist proved; routed netlist open, 51 undecided in 7,200 s |
+| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI); routed netlist not proved, 106 undecided in 7,200 s (runs/equiv-1.rst) | synthesized netlist proved; routed netlist open, 3 compare points undecided in 5,400 s without hints | synthesized netlist proved; routed netlist open, 3 undecided in 5,400 s without hints |
 
 Thin margins: hold at the fast corner is 26 ps on the base and 33 ps on
 both ECO levels, on the AXI4-Lite address input `s_axil_araddr[2]`. After
@@ -105,10 +105,11 @@ Open:
 
 * The equivalence job does not finish on the ECOs' routed netlists
   (`make eco1-equiv`, `make eco2-equiv`). It finds no difference, but it
-  leaves compare points undecided: 3 of each ECO at best, in a 3,600 s run,
-  and 44 to 58 of ECO 1 and 51 to 111 of ECO 2 in the runs of 7,200 s
-  without a restart, whichever synthesis stages it takes as hints; the base's own
-  routed netlist leaves 106 in 7,200 s (runs/equiv-1.rst, runs/eco-1.rst,
+  leaves compare points undecided: 3 of each ECO at best, in runs without
+  hints (5,400 s) or whose hints were not read (3,600 s), and 44 to 58 of
+  ECO 1 and 51 to 111 of ECO 2 in runs of 7,200 s with synthesis stages as
+  hints, whose share of the budget ends without a result; the base's own
+  routed netlist leaves 106 in 7,200 s with its hints (runs/equiv-1.rst, runs/eco-1.rst,
   runs/eco-2.rst, and `signoff/pending`). The open points are product bits
   of the lane multipliers, whose routed cones differ from the scan-stitched
   ones only by the repair's buffers, inverters and sizes; the ECO is not the
