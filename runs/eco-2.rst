@@ -175,7 +175,9 @@ such cone compared cell by cell, ``u_lane0.u_weight.low_i[10]``, the routed
 base netlist differs from the scan-stitched one only in buffers and
 inverters (31 taken out, 26 put in) and in gate sizes, all from the clock
 and routing stages' repair. The scan-stitched netlist is proved in 19 s
-(``make equiv``, in CI). The runs are recorded in runs/equiv-1.rst, and
+(``make equiv``, in CI). Without hints and with 5,400 s, the job left
+only 3 points undecided, so on a routed netlist the hints' share of the
+budget is spent without a result. The runs are recorded in runs/equiv-1.rst, and
 their verdict lines in ``tools/logs/equiv.rst``.
 
 The direct proof therefore stays open, in ``signoff/pending``
