@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Netlist against RTL equivalence
+# Netlist against RTL equivalence, or netlist against an earlier netlist
+# (EQUIV_GOLDEN)
 set -euo pipefail
 
 top=dewberry
@@ -30,46 +31,66 @@ netlist=$(realpath "$EQUIV_NETLIST")
 work=$(realpath -m "$EQUIV_DIR")
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "equiv: $netlist against the RTL in $work"
+echo "equiv: proving $netlist in $work"
 
-# Write the reference without the scan outputs, which the RTL only ties off
-lib_args=()
-for lib in "${libs[@]}"; do
-    lib_args+=(--lib "$lib")
-done
-echo "equiv: writing the reference"
-gatesyn ref --top $top "${lib_args[@]}" --remove-port scan_out \
-    -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES 2> "$work/ref.log" \
-    || { cat "$work/ref.log"; exit 1; }
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-    echo "equiv: the reference leaves the values above open, and every one must still match"
-fi
-
-# Copy the netlist with scan_out turned into an inner wire
-echo "equiv: copying the netlist without scan_out"
-python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
+# Copy a netlist with scan_out turned into an inner wire
+strip_scan_out() {
+    python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
 start = re.search(r"^module\s+dewberry\b", text, re.M)
 if not start:
-    sys.exit("equiv: no module dewberry in the netlist")
+    sys.exit("equiv: no module dewberry in " + sys.argv[1])
 head_end = text.index(");", start.end())
 head = text[:head_end]
 body = text[head_end:]
 head, removed = re.subn(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1)
 body, declared = re.subn(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?scan_out\s*;)", r"\1wire\2", body, count=1, flags=re.M)
 if removed != 1 or declared != 1:
-    sys.exit("equiv: scan_out is not a port of the netlist")
+    sys.exit("equiv: scan_out is not a port of " + sys.argv[1])
 open(sys.argv[2], "w").write(head + body)
 PYTHON
+}
+
+lib_args=()
+for lib in "${libs[@]}"; do
+    lib_args+=(--lib "$lib")
+done
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    # Golden: an earlier netlist of the flow, whose scan outputs the chains
+    # drive in one netlist and ties drive in the other
+    golden=$(realpath "$EQUIV_GOLDEN")
+    echo "equiv: golden is the netlist $golden"
+    strip_scan_out "$golden" "$work/in/golden.v"
+    reference="['in/golden.v']"
+    candidate="['in/netlist.v']"
+    cells=""
+else
+    # Golden: the RTL, written without the scan outputs, which it only ties off
+    echo "equiv: writing the reference"
+    gatesyn ref --top $top "${lib_args[@]}" --remove-port scan_out \
+        -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES 2> "$work/ref.log" \
+        || { cat "$work/ref.log"; exit 1; }
+    if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+        echo "equiv: the reference leaves the values above open, and every one must still match"
+    fi
+    reference="['in/ref.v', 'in/ref.v.boxes']"
+    candidate="['in/netlist.v', 'in/ref.v.boxes']"
+    cells="coarse_cells: true"
+fi
+
+echo "equiv: copying the netlist without scan_out"
+strip_scan_out "$netlist" "$work/in/netlist.v"
 
 # Take the synthesis stages as hints where they exist
 # The job takes one folder of stages. A second folder names the same middle
 # netlists, which the job refuses, so earlier syntheses are not offered.
 hints=""
-if [ -d "$SYNTH_STAGES" ]; then
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    echo "equiv: two netlists, so the proof runs without hints"
+elif [ -d "$SYNTH_STAGES" ]; then
     cp -r "$SYNTH_STAGES" "$work/in/stages"
     hints="'in/stages'"
 else
@@ -82,14 +103,14 @@ fi
 # take their functional data.
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+    echo "  - $reference"
+    echo "  - $candidate"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
     echo "golden_x: free"
-    echo "coarse_cells: true"
+    [ -n "$cells" ] && echo "$cells"
     echo "clock: ['clk', 'axil_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"

@@ -32,3 +32,13 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/dewberry.v
 	    SYNTH_STAGES=$(BUILD)/synth/stages \
 	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    tools/equiv.sh
+
+# Equivalence of a later netlist of the flow with an earlier one, which the
+# target equiv proves against the RTL
+EQUIV_GOLDEN ?= $(BUILD)/stitched.v
+
+.PHONY: equiv-netlists
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
+	EQUIV_GOLDEN=$(EQUIV_GOLDEN) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
+	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    tools/equiv.sh
