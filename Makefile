@@ -88,6 +88,14 @@ check-design: $(BUILD)/5_scan_stitched.odb $(SDC) $(SHIFT_SDC)
 ci-flow: synth $(BUILD)/stitched.v check-design
 	$(OPENROAD) -python scripts/check_floorplan.py --build $(BUILD) --placed 5_scan_stitched
 
+# Prove the routed netlist against the scan-stitched netlist, which the
+# target equiv proves against the RTL: the two steps prove the routed netlist
+# against the RTL
+.PHONY: equiv-routed
+equiv-routed: $(BUILD)/final.v $(BUILD)/stitched.v
+	$(MAKE) -f $(TOOLS_MK) equiv-netlists BUILD=$(BUILD) EQUIV_GOLDEN=$(BUILD)/stitched.v \
+	    EQUIV_NETLIST=$(BUILD)/final.v EQUIV_DIR=$(BUILD)/equiv_routed
+
 picture: $(BUILD)/6_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_placed $(OPENROAD) flow/picture.tcl
 
@@ -139,7 +147,7 @@ picture-final: $(BUILD)/final.def
 # ECO 1. A failure at any level fails the target, after every level has run.
 SIGNOFF_CONFIG ?= signoff/dewberry.toml
 SIGNOFF_OUT ?= build/signoff_full
-OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check
+OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check equiv equiv-routed
 ECO_OWN_CHECKS ?= check-floorplan-final scan-shift-final xcheck clock-report margin-check
 
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
@@ -175,6 +183,8 @@ signoff-$(1): $(1)
 	    echo "signoff: own check $$$$check of $(1)"; \
 	    $(MAKE) $$$$check $$$$level || status=1; \
 	done; \
+	echo "signoff: own check $(1)-equiv"; \
+	$(MAKE) $(1)-equiv || status=1; \
 	echo "signoff: hand-off views of $(1)"; \
 	$(MAKE) views $$$$level || status=1; \
 	exit $$$$status

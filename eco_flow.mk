@@ -24,7 +24,8 @@ ECO_FILES = flow/eco_steps.tcl scripts/eco_patch.py flow/setup.tcl flow/settings
 	constraints/dewberry_ports.tcl
 ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
 
-.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-equiv-synth eco2-equiv-synth eco1-scan-shift eco2-scan-shift \
+.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-equiv-synth eco2-equiv-synth \
+	eco1-equiv-routed eco2-equiv-routed eco1-equiv-direct eco2-equiv-direct eco1-scan-shift eco2-scan-shift \
 	eco1-timing-checks eco2-timing-checks
 
 # Setup reserves that each revision still keeps for later changes: ECO 1
@@ -86,19 +87,30 @@ $(2)/final.gds: $(2)/final.gds.key
 $(1): $(2)/final.gds
 $(1)-gds: $(2)/final.gds
 
-# Prove the routed netlist against the revision's RTL
-# An hour left three compare points of each revision undecided, so the job
-# gets the full two hours.
-$(1)-equiv: $(2)/final.v
-	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
-	    EQUIV_WALL_S=7200
+# Prove the routed netlist against the revision's RTL, in two steps of the
+# equivalence job: the synthesized netlist against the RTL, then the routed
+# netlist against that same synthesized netlist. Each step shows that every
+# behaviour of its candidate from power-up is one of its golden's (mode
+# replace, scan_en held at 0), and that relation carries over from step to
+# step, so the two steps prove the routed netlist against the RTL.
+$(1)-equiv: $(1)-equiv-synth $(1)-equiv-routed
 
-# Prove the revision's synthesized netlist against its RTL. With the
-# sign-off's equiv check, which proves the routed netlist against this
-# netlist, it makes a second way from the routed netlist to the RTL.
+# The synthesized netlist against the RTL, with the synthesis stages as hints
 $(1)-equiv-synth: $(2)/synth/dewberry.v
 	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/synth/dewberry.v \
 	    EQUIV_DIR=$(2)/equiv_synth
+
+# The routed netlist against the synthesized netlist
+$(1)-equiv-routed: $(2)/final.v $(2)/synth/dewberry.v
+	$$(MAKE) -f tools/tools.mk equiv-netlists BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" \
+	    EQUIV_GOLDEN=$(2)/synth/dewberry.v EQUIV_NETLIST=$(2)/final.v EQUIV_DIR=$(2)/equiv_routed
+
+# The routed netlist against the RTL in one job, a listed miss: product bits
+# of the lane multipliers stay undecided (runs/equiv-1.rst), so the job gets
+# the full two hours.
+$(1)-equiv-direct: $(2)/final.v
+	$$(MAKE) -f tools/tools.mk equiv BUILD=$(2) RTL_FILES="$$(call ECO_RTL,$(1))" EQUIV_NETLIST=$(2)/final.v \
+	    EQUIV_WALL_S=7200
 
 # Write the frozen table of the revision's sign-off from the stage's changes
 $(1)-frozen: $(2)/final.odb scripts/frozen_table.py

@@ -144,8 +144,8 @@ With the sign-off's ``equiv`` check above, this proves the routed netlist
 equal to the patched RTL by way of the synthesized netlist, with scan held
 off and glitches on the clocks and resets not looked for.
 
-The same job on the routed netlist directly (``make eco2-equiv``) does
-not end. With 3,600 s it found no difference but left 3 compare points
+The same job on the routed netlist directly (then ``make eco2-equiv``,
+now ``make eco2-equiv-direct``) does not end. With 3,600 s it found no difference but left 3 compare points
 undecided (``_3170_[8]`` to ``[10]`` of ECO 1, ``_3299_[8]`` to ``[10]`` of ECO 2, in
 the reference's naming), down from 178 on earlier netlists, so it failed.
 Given the full 7,200 s, the job was stopped once by the kernel for lack of
@@ -180,9 +180,17 @@ only 3 points undecided, so on a routed netlist the hints' share of the
 budget is spent without a result. The runs are recorded in runs/equiv-1.rst, and
 their verdict lines in ``tools/logs/equiv.rst``.
 
-The direct proof therefore stays open, in ``signoff/pending``
-under ``eco2-equiv``, and the proof by way of the synthesized netlist
-stands in for it.
+That single job therefore stays a listed miss, in ``signoff/pending``
+under ``eco2-equiv-direct``.
+
+The routed netlist is proved against the patched RTL in two steps of the
+same job instead (runs/equiv-3.rst): ``make eco2-equiv`` proves the
+synthesized netlist against the patched RTL (``eco2-equiv-synth``, 25 s
+on 2026-12-26) and then the routed netlist against that same synthesized
+netlist (``eco2-equiv-routed``, 5 s, without hints). Both ended
+EQUIVALENT, with the same claim in each step (mode ``replace``, registers
+free, ``scan_en`` held at 0), which carries over from the first step to
+the second.
 
 Sign-off
 --------

@@ -3,7 +3,8 @@ Equivalence of the routed netlists
 
 This record holds the runs of the project's equivalence job on routed
 netlists, made to find why the job does not end on the ECO netlists
-(``make eco1-equiv``, ``make eco2-equiv``). Every run below took 7,200 s
+(then ``make eco1-equiv`` and ``make eco2-equiv``, which are now the
+two-step proofs of runs/equiv-3.rst). Every run below took 7,200 s
 (the two without hints 5,400 s) with 4 threads on the databases of commit ``318d7ed`` (the rebuild of
 runs/signoff-3.rst, equal to the layouts of the release), used 8.7 to
 9.9 GB, found no difference and ended undecided. The verdict lines are kept
@@ -65,8 +66,9 @@ points; its job named two hint folders whose middle netlists had the same
 names, so the job most likely read no hints there either. On a routed
 netlist the hints therefore cost more than they give: their share of the
 budget ends without a result, and the search that follows has less time.
-The next step is a run without hints and a longer budget; ``make
-ecoN-equiv`` still offers the revision's stages.
+The next step was to be a run without hints and a longer budget; the job
+straight to the routed netlist (now ``make ecoN-equiv-direct``) still
+offers the revision's stages.
 
 For comparison, the same job on the base's scan-stitched netlist, which is
 what ``make equiv`` and CI prove, ends EQUIVALENT in 19 s, and on the ECO
@@ -122,11 +124,16 @@ stop the job from following the synthesis stages into the multipliers.
 Standing
 --------
 
-For each ECO the proof of the routed netlist against the patched RTL goes
-by way of the synthesized netlist: the equivalence job proves the
-synthesized netlist equal to the patched RTL, and the sign-off's ``equiv``
-check proves the routed netlist equal to the synthesized one. The direct
-proof stays open in ``signoff/pending`` (``eco1-equiv``, ``eco2-equiv``)
-and in the README. Not tried: budgets over 7,200 s, more than 4 threads,
-and a hint folder written from the routed netlist's own cones.
-The no-hint runs were not given more than 5,400 s.
+When this record was written, the proof of each routed ECO netlist against
+its patched RTL went by way of the synthesized netlist: the equivalence job
+proved the synthesized netlist equal to the patched RTL, and the sign-off's
+``equiv`` check proved the routed netlist equal to the synthesized one.
+Not tried here: budgets over 7,200 s, more than 4 threads, and a hint
+folder written from the routed netlist's own cones. The no-hint runs were
+not given more than 5,400 s.
+
+Since then, runs/equiv-3.rst proves every routed netlist, the base's and
+both ECOs', against its RTL in two steps of the equivalence job itself.
+The single job straight from the RTL, which the runs above tried, stays a
+listed miss (``make ecoN-equiv-direct``, ``signoff/pending`` rows
+``eco1-equiv-direct`` and ``eco2-equiv-direct``).

@@ -22,7 +22,9 @@ ECO stages (first made at commit `52a33fd`) (runs/route-6.rst,
 runs/eco-1.rst, runs/eco-2.rst). Sign-off figures are from the record runs
 of the rebuild at commit `318d7ed` (build folders `record_base`,
 `record_eco1`, `record_eco2`, runs/signoff-3.rst), equal to those of the
-first runs.
+first runs. The equivalence job's figures come from runs of 2026-12-26 on
+the databases of that rebuild, with the make targets of commit `COMMIT2`
+(runs/equiv-3.rst).
 
 | Target | Limit | Base | ECO 1 | ECO 2 (cumulative) |
 | --- | --- | --- | --- | --- |
@@ -47,7 +49,7 @@ first runs.
 | Cells added, removed, resized | | | 643, 252, 0 | 468, 133, 0 |
 | Routed netlist against the synthesized netlist, sign-off `equiv` | proved | proved | proved | proved |
 | Routed netlist against the RTL, sign-off `rtl` | proved | pass, 870 of 32,471 compare points by random cycles | pass, 870 of 32,549 by random cycles | pass, 883 of 32,549 by random cycles |
-| Netlist against the RTL, equivalence job | proved | scan-stitched netlist proved (`make equiv`, in CI); routed netlist not proved, 106 undecided in 7,200 s (runs/equiv-1.rst) | synthesized netlist proved; routed netlist open, 3 compare points undecided in 5,400 s without hints | synthesized netlist proved; routed netlist open, 3 undecided in 5,400 s without hints |
+| Netlist against the RTL, equivalence job | proved | proved in two steps: scan-stitched netlist against the RTL (`make equiv`, in CI) and routed netlist against the scan-stitched one (`make equiv-routed`) | proved in two steps (`make eco1-equiv`): synthesized netlist against the patched RTL, routed netlist against the synthesized one | proved in two steps (`make eco2-equiv`), as ECO 1 |
 
 Thin margins: hold at the fast corner is 26 ps on the base and 33 ps on
 both ECO levels, on the AXI4-Lite address input `s_axil_araddr[2]`. After
@@ -78,7 +80,9 @@ SIGNOFF PASS in its record run (`--record`) and again with the release bars
 (`--release`), and passes every own check (floorplan with the GDS layer
 check, scan shift through all 8 chains, four-state reset, clock report,
 stage margins, and the top-level check of the views). The equivalence job
-on the routed ECO netlists stays open (below). Both ECO rules still
+proves each level's routed netlist against its RTL in two steps, by way of
+the netlist before layout (runs/equiv-3.rst); the single job straight from
+the RTL to the routed netlist stays a listed miss (below). Both ECO rules still
 wait for their approval, beam exclusion by the ground-station customer and
 the LLR format by the decoder team (doc/integration.rst).
 
@@ -98,24 +102,25 @@ model with both ECOs as options, the RTL at full size, the testbench
 (twelve runs, coverage and mutants at the default draw and seeds 2 and 3),
 the constraints of both modes, synthesis, the layout flow to GDS, the base
 sign-off with the own checks, the ECO patches of RTL, testbench and cases,
-the ECO layout stages on the routed database, and the sign-off of both ECO
-levels with their frozen tables and moved-cell goals.
+the ECO layout stages on the routed database, the sign-off of both ECO
+levels with their frozen tables and moved-cell goals, and the equivalence
+of each level's routed netlist with its RTL in two steps.
 
 Open:
 
-* The equivalence job does not finish on the ECOs' routed netlists
-  (`make eco1-equiv`, `make eco2-equiv`). It finds no difference, but it
-  leaves compare points undecided: 3 of each ECO at best, in runs without
-  hints (5,400 s) or whose hints were not read (3,600 s), and 44 to 58 of
-  ECO 1 and 51 to 111 of ECO 2 in runs of 7,200 s with synthesis stages as
-  hints, whose share of the budget ends without a result; the base's own
-  routed netlist leaves 106 in 7,200 s with its hints (runs/equiv-1.rst, runs/eco-1.rst,
-  runs/eco-2.rst, and `signoff/pending`). The open points are product bits
-  of the lane multipliers, whose routed cones differ from the scan-stitched
-  ones only by the repair's buffers, inverters and sizes; the ECO is not the
-  cause. Each ECO's synthesized netlist is proved equal to its patched RTL
-  by the same job, and the sign-off's `equiv` check proves the routed
-  netlist equal to the synthesized one.
+* The equivalence job straight from the RTL to a routed netlist does not
+  finish (`make eco1-equiv-direct`, `make eco2-equiv-direct`, listed in
+  `signoff/pending`). It finds no difference, but leaves product bits of
+  the lane multipliers undecided: 3 compare points of each ECO at best
+  (5,400 s without hints), 44 to 111 in runs of 7,200 s with synthesis
+  stages as hints, and 106 on the base's routed netlist (runs/equiv-1.rst).
+  The routed netlists are proved in two steps of the same job instead
+  (runs/equiv-3.rst): the netlist before layout against the RTL, then the
+  routed netlist against that same netlist, in 3 to 28 s a step. Both steps
+  hold `scan_en` at 0 and do not look for glitches on the clocks and resets.
+  The bad routed netlist tried on the second step (two output drivers
+  swapped) made the job end without an answer, which fails, rather than
+  with a reported difference.
   The sign-off's `rtl` check rests on random cycles for about 880 compare
   points of each level.
 * The clock tree is route-5's kind, built by the tree builder. Two other
@@ -145,9 +150,10 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis and layout of the base through detailed placement |
 | `make gds` | the routed and streamed base layout |
 | `make eco1` and `make eco2` | the ECO stages on the routed base and on the routed ECO 1, to GDS |
-| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins) and the views |
-| `make eco1-equiv-synth` and `make eco2-equiv-synth` | the equivalence job of each ECO's synthesized netlist against its patched RTL (under a minute) |
-| `make eco1-equiv` and `make eco2-equiv` | the same job on each ECO's routed netlist (up to two hours each) |
+| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins, equivalence in two steps) and the views |
+| `make equiv` and `make equiv-routed` | the equivalence job of the base: scan-stitched netlist against the RTL, then routed netlist against the scan-stitched one (under a minute) |
+| `make eco1-equiv` and `make eco2-equiv` | the same two steps for each ECO: synthesized netlist against the patched RTL (`ecoN-equiv-synth`), then routed netlist against the synthesized one (`ecoN-equiv-routed`), under a minute |
+| `make eco1-equiv-direct` and `make eco2-equiv-direct` | the job straight from the patched RTL to the routed netlist, a listed miss (two hours each, ends undecided) |
 | `make picture` and `make picture-final` | pictures of the placed and the routed base layout |
 | `make views` | the hand-off views of the base in `build/dewberry/views/`, with the top-level check |
 | `signoff run signoff/dewberry.toml --only lock,design,bench --out build/bench` | the testbench alone |
