@@ -23,7 +23,7 @@ runs/eco-1.rst, runs/eco-2.rst). Sign-off figures are from the record runs
 of the rebuild at commit `318d7ed` (build folders `record_base`,
 `record_eco1`, `record_eco2`, runs/signoff-3.rst), equal to those of the
 first runs. The equivalence job's figures come from runs of 2026-12-26 on
-the databases of that rebuild, with the make targets of commit `COMMIT2`
+the databases of that rebuild, with the make targets of commit `aaf0874`
 (runs/equiv-3.rst).
 
 | Target | Limit | Base | ECO 1 | ECO 2 (cumulative) |
