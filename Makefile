@@ -96,6 +96,21 @@ equiv-routed: $(BUILD)/final.v $(BUILD)/stitched.v
 	$(MAKE) -f $(TOOLS_MK) equiv-netlists BUILD=$(BUILD) EQUIV_GOLDEN=$(BUILD)/stitched.v \
 	    EQUIV_NETLIST=$(BUILD)/final.v EQUIV_DIR=$(BUILD)/equiv_routed
 
+# Show that the second step fails on a routed netlist with the drivers of
+# two output bits swapped
+.PHONY: equiv-routed-fails
+equiv-routed-fails: $(BUILD)/final.v $(BUILD)/stitched.v
+	@mkdir -p $(BUILD)/faults
+	python3 -c 'import re,sys; t=open(sys.argv[1]).read(); \
+	    a=re.search(r"\.A\((\S+)\),\s*\.X\(m_axis_tdata\[2\]\)\)",t); b=re.search(r"\.A\((\S+)\),\s*\.X\(m_axis_tdata\[3\]\)\)",t); \
+	    assert a and b, "no output buffers of m_axis_tdata[2] and [3]"; \
+	    t=t[:a.start(1)]+b.group(1)+t[a.end(1):b.start(1)]+a.group(1)+t[b.end(1):] if a.start()<b.start() else sys.exit("unexpected order"); \
+	    open(sys.argv[2],"w").write(t)' $(BUILD)/final.v $(BUILD)/faults/swapped.v
+	if $(MAKE) -f $(TOOLS_MK) equiv-netlists BUILD=$(BUILD) EQUIV_GOLDEN=$(BUILD)/stitched.v \
+	    EQUIV_NETLIST=$(BUILD)/faults/swapped.v EQUIV_DIR=$(BUILD)/faults/equiv_swapped EQUIV_WALL_S=600; then \
+	    echo "equiv: the second step passed a netlist with two output drivers swapped"; exit 1; fi
+	@echo "equiv: the second step failed on the swapped netlist, as it should"
+
 picture: $(BUILD)/6_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_placed $(OPENROAD) flow/picture.tcl
 

@@ -84,7 +84,13 @@ points of the routed netlist.
 A bad input
 -----------
 
-The second step was run once on a bad routed netlist: ECO 1's, with the
+``make equiv-routed-fails`` runs the second step on the base's routed
+netlist with the drivers of the output buffers of ``m_axis_tdata[2]`` and
+``m_axis_tdata[3]`` swapped. The job named ``m_axis_tdata[2]`` as differing
+under a register pairing that it had guessed, gave no proof (exit 2) after
+59 s, and ``tools/equiv.sh`` failed, so the target passed.
+
+Before that target existed, the second step was run by hand on a bad routed netlist: ECO 1's, with the
 drivers of the output buffers of ``m_axis_tdata[2]`` and ``m_axis_tdata[3]``
 swapped. The job found no relation between the registers of the two
 netlists and ended without an answer (exit 2) after 51 s, and

@@ -48,6 +48,16 @@ commands below repeat each case.
        the top, failed the base's real views by -0.97 ns setup and -1.58 ns
        hold, because the model's clock tree delay was then left out; the
        top's clocks are now propagated
+   * - Equivalence of the routed netlist with the netlist before layout
+       (``make equiv-routed``, ``make ecoN-equiv-routed``)
+     - the base's routed netlist with the drivers of ``m_axis_tdata[2]``
+       and ``[3]`` swapped, against the scan-stitched netlist
+       (``make equiv-routed-fails``)
+     - the job names ``m_axis_tdata[2]`` as differing under a register
+       pairing that it guessed, gives no proof (exit 2), and
+       ``tools/equiv.sh`` fails, 59 s. On ECO 1's routed netlist with the
+       same swap, and with one NAND2 of ``u_combiner`` made a NOR2, the job
+       ended without an answer and failed too (runs/equiv-3.rst)
    * - ECO sources (``scripts/eco_sources.py``)
      - ECO 1's RTL patch with one context line changed
        (``make ci-eco-patch-fails``)
