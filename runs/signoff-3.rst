@@ -118,6 +118,32 @@ record rows, and every own check passed:
 The clone had no locked limits beside it, so ``lock`` was not applicable
 there.
 
+Rebuilt again with the two-step equivalence
+-------------------------------------------
+
+On 2026-12-26 ``make signoff``, which now also runs the equivalence job in
+two steps at each level (``equiv`` and ``equiv-routed`` for the base,
+``ecoN-equiv`` for each ECO, runs/equiv-3.rst), was run on a fresh clone of
+commit ``04f615d`` with an empty home folder and an empty build folder, and
+with CI running beside it for the first 20 minutes. It took 73 minutes
+(4,389 s). Every level gave SIGNOFF PASS with its record rows equal, every
+own check passed, and each level's routed netlist was proved against its
+RTL in two steps. The three routed netlists are byte for byte those of the
+working build (SHA-256 ``25a71eec...``, ``de8211c5...``, ``fd8ed9c6...``):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dewberry_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make signoff rc=0 in 4389 s
+
+The equivalence steps in that run took 21 s and 2 s (base), 26 s and 6 s
+(ECO 1), and 19 s and 5 s (ECO 2), each EQUIVALENT.
+
 The kit's extra DRC rules
 -------------------------
 
@@ -136,5 +162,5 @@ bars leave the kit's extra DRC rules out of a block of over 10,000 cells,
 so these were run separately, on the base's GDS and on the cumulative
 revision's GDS above. The sign-off's ``rtl`` check rests on random cycles
 for 870 to 883 compare points of each level in the record runs. The
-equivalence of each ECO's routed netlist with its RTL is given in the ECO
-run records.
+equivalence of each level's routed netlist with its RTL is given in
+runs/equiv-3.rst.

@@ -75,11 +75,15 @@ add checks, records and documents and leave the three layouts as they are.
 The figures above come from the rebuild at commit `318d7ed` with an empty
 build folder, which gave the same figures as the first runs of each level,
 and `make signoff` on a fresh clone of commit `24475f9` reproduced them on
-all three levels with SIGNOFF PASS (runs/signoff-3.rst). Each level gives
+all three levels with SIGNOFF PASS (runs/signoff-3.rst). On a fresh
+clone of commit `04f615d`, `make signoff` did so again, now with the
+two-step equivalence proof of each level as an own check, and built routed
+netlists identical to those of the figures. Each level gives
 SIGNOFF PASS in its record run (`--record`) and again with the release bars
 (`--release`), and passes every own check (floorplan with the GDS layer
 check, scan shift through all 8 chains, four-state reset, clock report,
-stage margins, and the top-level check of the views). The equivalence job
+stage margins, the two-step equivalence, and the top-level check of the
+views). The equivalence job
 proves each level's routed netlist against its RTL in two steps, by way of
 the netlist before layout (runs/equiv-3.rst); the single job straight from
 the RTL to the routed netlist stays a listed miss (below). Both ECO rules still
