@@ -327,5 +327,5 @@ Failures on the way
   the committed patch.
 - The project's command ``make equiv BUILD=build/eco1`` would rebuild
   ``build/eco1/final.odb`` with the base's finish stage, which the Makefile
-  defines for every ``BUILD``. ``make eco1-equiv`` runs the same job through
-  ``tools/tools.mk`` alone.
+  defines for every ``BUILD``. ``make eco1-equiv`` and its steps run the
+  job through ``tools/tools.mk`` alone.
