@@ -75,6 +75,26 @@ The deck ran the same 862 rules, and the sign-off counts no violation. The
 run took 59 minutes of wall time beside two sign-off runs and two
 equivalence jobs.
 
+ECO 1 revision
+--------------
+
+On 2026-12-26 the same run was made on the final GDS of ECO 1 alone (the
+build folder's, byte for byte the one that ``make signoff`` rebuilt from a
+fresh clone of commit ``04f615d``), from its own extra-rules configuration,
+which differs from the ECO 1 configuration only in ``[decks]
+extra_rules``:
+
+.. code-block:: text
+
+   signoff run signoff/dewberry_eco1_extra_drc.toml --only drc --out build/signoff_extra_drc_eco1
+   PASS  drc          3 of 3 items passed, 3723 s
+
+The deck files that the sign-off wrote are the same as in the ECO 2 run,
+and the sign-off counts no violation. The run took 62 minutes of wall time
+beside two equivalence jobs. Its wells report holds the same 516 NW.b1
+markers as the ECO 2 run, at the same coordinates, so they lie inside the
+SRAMs as below.
+
 Markers inside the SRAMs
 ------------------------
 

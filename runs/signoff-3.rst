@@ -152,7 +152,8 @@ The release bars leave the kit's extra DRC rules out of a block of over
 configuration that differs from the ECO 2 configuration only in
 ``[decks] extra_rules``. The 862 rules ran in 59 minutes, and the sign-off
 counted no violation (run record DRC extra-1, section Cumulative ECO
-revision). ECO 1's GDS alone was not run with them.
+revision). ECO 1's GDS alone was run with them on 2026-12-26, also
+without a violation (same record, section ECO 1 revision).
 
 What these runs do not cover
 ----------------------------
