@@ -120,3 +120,11 @@ netlist therefore does not carry the hints across the layout, and it is not
 in the make targets. A third such job, with ``sized`` before the
 synthesized netlist, was stopped after about 15 minutes to free its cores,
 without a result.
+
+Two last single jobs went without hints, as the best runs of
+runs/equiv-1.rst, but with 7,200 s: ECO 1 with 8 threads and ECO 2 with 4,
+side by side. Both ended with the same 3 points undecided as at 3,600 and
+5,400 s (``u_lane1.u_weight.low_i`` bits 8 to 10, cones of 1,729 to 2,356
+gates over 35 to 37 inputs and registers) and no difference, in 10.9 and
+9.6 GB. Neither twice the threads nor a third more time moved them, so the
+single job's miss is not a matter of budget within reach here.

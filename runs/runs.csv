@@ -28,3 +28,4 @@ equiv-2,2026-12-26,62bf0a5,equivalence,,,,,,,routed ECO 1 and ECO 2 netlists aga
 equiv-3,2026-12-26,aaf0874,equivalence,,,,,,,routed netlists against their RTL in two steps of the equivalence job: base stitched/RTL 24 s and routed/stitched 3 s; ECO 1 synthesized/RTL 28 s and routed/synthesized 5 s; ECO 2 25 s and 5 s; all EQUIVALENT; a bad routed netlist (two output drivers swapped) ends without an answer and fails; single job with the synthesized netlist as last hint: 85 undecided on each ECO in 3600 s
 release-3,2026-12-26,04f615d,sign-off,0.395,0.000,0.026,0,0,1205770,make signoff from a fresh clone with an empty home folder in 73 minutes: base ECO 1 and ECO 2 each SIGNOFF PASS with record equal and every own check passed including the two-step equivalence of each routed netlist with its RTL; routed netlists identical to the working build; base figures shown
 drc-extra-4,2026-12-26,43c0d85,sign-off,0.180,0.000,0.033,0,0,,kit's extra DRC rules on the ECO 1 GDS: the same decks as the ECO 2 run and no violation in 3723 s; 516 NW.b1 markers inside the SRAMs as in the other runs
+equiv-4,2026-12-26,43c0d85,equivalence,,,,,,,single job from the RTL straight to the routed ECO netlists without hints in 7200 s (8 threads on ECO 1, 4 on ECO 2): the same 3 undecided points each as at 5400 s; no difference

@@ -116,7 +116,8 @@ Open:
   finish (`make eco1-equiv-direct`, `make eco2-equiv-direct`, listed in
   `signoff/pending`). It finds no difference, but leaves product bits of
   the lane multipliers undecided: 3 compare points of each ECO at best
-  (5,400 s without hints), 44 to 111 in runs of 7,200 s with synthesis
+  (without hints, alike at 5,400 s and at 7,200 s with 8 threads), 44 to
+  111 in runs of 7,200 s with synthesis
   stages as hints, and 106 on the base's routed netlist (runs/equiv-1.rst).
   The routed netlists are proved in two steps of the same job instead
   (runs/equiv-3.rst): the netlist before layout against the RTL, then the
