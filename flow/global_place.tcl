@@ -20,4 +20,7 @@ repair_design
 report_worst_slack -max
 report_tns -max
 
+# Put in the spare cells among the placed logic
+source [file join [file dirname [info script]] spares.tcl]
+
 save_stage 4_global_place

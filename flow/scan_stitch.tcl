@@ -56,6 +56,8 @@ set domains {}
 set first_stages {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    # Spare flops join no chain
+    if {[string match ${spare_prefix}_* [$inst getName]]} continue
     set clock [trace_source [net_of $inst CLK]]
     if {[llength $clock] != 2 || [lindex $clock 0] ni $clock_pins} {
         error "flop [$inst getName] has no clock from a clock port"

@@ -77,12 +77,58 @@ set reset_pins {rst_n axil_rst_n}
 set place_density 0.80
 set routing_layers Metal2-Metal5
 
+# Spare cells (doc/floorplan.rst, section Spare cells)
+# Two island mixes: the logic mix of the lane bands, the register file and
+# the sequencer follows the cell types of the ECO 1 cones and their repairs;
+# the data path mix of the combiner holds twice the LLR format patch as
+# mapped onto the spare types, with buffers for its wiring.
+set spare_prefix spare
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_flop sg13g2_sdfrbpq_1
+set spare_logic_mix {
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_buf_4 1
+    sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nor2b_1 3 sg13g2_nand2b_1 1
+    sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1
+    sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
+}
+set spare_datapath_mix {
+    sg13g2_inv_1 2 sg13g2_buf_2 3 sg13g2_buf_4 1
+    sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_nor2b_1 2 sg13g2_nand2b_1 1
+    sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 3 sg13g2_nor3_1 2
+    sg13g2_a21oi_1 5 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 2 sg13g2_mux2_1 1
+}
+# ECO stages
+# A new cone taps a start net within this window of the worst setup slack
+# through a buffer of its own.
+set eco_isolation_window 0.5
+set eco_isolation_buffer sg13g2_buf_1
+# Layers of the nets that a metal-only change reroutes
+set eco_spare_layers Metal2-Metal4
+# A new load further than this from its driver, in um, goes behind a spare buffer
+set eco_spare_reach 150.0
+# Regions: name, kind (instances or the cone in front of macro pins), pattern,
+# cone depth, mix, islands, clock of the island's flop
+set spare_regions {
+    lane0 instances u_lane0.* 0 spare_logic_mix 8 clk
+    lane1 instances u_lane1.* 0 spare_logic_mix 8 clk
+    lane2 instances u_lane2.* 0 spare_logic_mix 8 clk
+    lane3 instances u_lane3.* 0 spare_logic_mix 8 clk
+    regs instances u_regs.* 0 spare_logic_mix 6 axil_clk
+    sequencer instances u_sequencer.* 0 spare_logic_mix 2 clk
+    combiner cone u_combiner.u_posterior*.u_macro/A_DIN* 6 spare_datapath_mix 12 clk
+    scaler instances u_combiner.product_* 0 spare_datapath_mix 4 clk
+}
+
 # Clock tree
 # The cells' Liberty limits every net, clocks too, to a fanout of 8. A leaf
 # cluster of 100 um fills to those 8 pins among the spread registers of the
 # lane bands, where 60 um left most leaves with 3 or 4.
 set clock_max_fanout 8
-set cts_cluster_size 8
+set cts_cluster_size 6
 set cts_cluster_diameter 100.0
 set cts_max_skew 0.15
 set port_buffer sg13g2_buf_4
