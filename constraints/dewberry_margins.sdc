@@ -17,10 +17,11 @@ if {![llength $weight_products]} {
 set_max_delay [expr {$margin_period - 0.8}] -to $weight_products
 
 # Posterior add and write
-# Keep 1.5 ns from the capture and LLR registers through the adders into the
-# write data of both posterior SRAMs.
+# Keep 4.5 ns from the capture and LLR registers through the adders into the
+# write data of both posterior SRAMs. The LLR format change needs about 3.1 ns
+# of it when it is wired from spare cells as a metal-only change.
 set posterior_data [get_pins -quiet {u_combiner.u_posterior*.u_macro/A_DIN[*]}]
 if {![llength $posterior_data]} {
     set posterior_data [get_pins -quiet {u_combiner/u_posterior*/u_macro/A_DIN[*]}]
 }
-set_max_delay [expr {$margin_period - 1.5}] -to $posterior_data
+set_max_delay [expr {$margin_period - 4.5}] -to $posterior_data

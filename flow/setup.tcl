@@ -76,7 +76,7 @@ proc report_margin_stages {file} {
     unset_path_exceptions -setup -to $weight_cells
     unset_path_exceptions -setup -to $posterior
     set report [open $file w]
-    foreach {name pins needed} [list weight $weight 0.8 posterior_add $posterior 1.5] {
+    foreach {name pins needed} [list weight $weight 0.8 posterior_add $posterior 4.5] {
         set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count 1] 0]
         set slack [get_property $path slack]
         puts $report [format "%-14s %7.3f ns  needed %.1f ns  %s -> %s" $name $slack $needed \

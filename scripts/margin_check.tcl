@@ -13,7 +13,7 @@ set posterior [get_pins -quiet {u_combiner.u_posterior*.u_macro/A_DIN[*]}]
 # change that has been made has spent its reserve, so its stage needs only
 # to meet timing.
 set weight_needed [expr {[info exists ::env(WEIGHT_RESERVE_NS)] ? $::env(WEIGHT_RESERVE_NS) : 0.8}]
-set posterior_needed [expr {[info exists ::env(POSTERIOR_RESERVE_NS)] ? $::env(POSTERIOR_RESERVE_NS) : 1.5}]
+set posterior_needed [expr {[info exists ::env(POSTERIOR_RESERVE_NS)] ? $::env(POSTERIOR_RESERVE_NS) : 4.5}]
 
 set out [open $report w]
 set failed 0

@@ -62,7 +62,7 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 .PHONY: margin-check
 
 WEIGHT_RESERVE_NS ?= 0.8
-POSTERIOR_RESERVE_NS ?= 1.5
+POSTERIOR_RESERVE_NS ?= 4.5
 
 margin-check:
 	@mkdir -p $(CHECK_DIR)
