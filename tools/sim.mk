@@ -13,3 +13,16 @@ SIM_KIT_MODELS := $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v 
 
 # Four-state run from X with the models' timing off; the top module follows
 SIM_FOUR_STATE = $(SIM) -nospecify --threads $(SIM_THREADS) --top
+
+# One bench on the kit's cell models, which passes only on its pass line
+SIM_BENCH_TOP ?= tb
+SIM_BENCH_FILES ?=
+SIM_BENCH_ARGS ?=
+SIM_BENCH_LOG ?= build/checks/bench.log
+SIM_BENCH_PASS ?= PASS
+
+.PHONY: sim-bench
+sim-bench:
+	python3 scripts/sim_check.py --log $(SIM_BENCH_LOG) --pass-line "$(SIM_BENCH_PASS)" --timeout $(SIM_TIMEOUT_S) -- \
+	    $(SIM_FOUR_STATE) $(SIM_BENCH_TOP) $(SIM_BENCH_ARGS) $(SIM_BENCH_FILES) \
+	    $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v

@@ -25,11 +25,12 @@ EQUIV_NETLIST ?= $(BUILD)/stitched.v
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 EQUIV_DIR ?= $(BUILD)/eqcheck
+EQUIV_STAGES ?= $(BUILD)/synth/stages
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(BUILD)/synth/dewberry.v
 	RTL_FILES="$(RTL_FILES)" EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
-	    SYNTH_STAGES=$(BUILD)/synth/stages \
+	    SYNTH_STAGES=$(EQUIV_STAGES) \
 	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    tools/equiv.sh
 
@@ -42,3 +43,22 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	EQUIV_GOLDEN=$(EQUIV_GOLDEN) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
 	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    tools/equiv.sh
+
+# Mapping of the LLR format patch onto the spare cell types of the combiner's
+# islands, at the slow corner
+PATCH_DIR ?= build/eco2/llr_patch
+PATCH_RTL ?= eco/eco2/llr_patch.sv
+PATCH_SDC ?= eco/eco2/llr_patch.sdc
+PATCH_TOP ?= dwb_llr_patch
+PATCH_MIX ?= spare_datapath_mix
+PATCH_SETTINGS ?= flow/settings.tcl
+
+$(PATCH_DIR)/mapped.v: $(PATCH_RTL) $(PATCH_SDC) $(PATCH_SETTINGS) tools/map_patch.tcl
+	mkdir -p $(@D)
+	set -o pipefail; PATCH_TOP=$(PATCH_TOP) PATCH_DIR=$(@D) PATCH_RTL="$(PATCH_RTL)" PATCH_SDC="$(PATCH_SDC)" \
+	    PATCH_MIX=$(PATCH_MIX) PATCH_SETTINGS=$(PATCH_SETTINGS) PATCH_THREADS=$(SYNTH_THREADS) \
+	    gatesyn tools/map_patch.tcl 2>&1 | tee $(@D)/map.log
+	cat $(@D)/counts.txt
+
+.PHONY: map-patch
+map-patch: $(PATCH_DIR)/mapped.v
