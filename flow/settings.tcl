@@ -96,20 +96,12 @@ set spare_logic_mix {
 }
 set spare_datapath_mix {
     sg13g2_inv_1 2 sg13g2_buf_2 3 sg13g2_buf_4 1
-    sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_nor2b_1 2 sg13g2_nand2b_1 1
+    sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_nor2b_1 2 sg13g2_nand2b_1 2
     sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 3 sg13g2_nor3_1 2
     sg13g2_a21oi_1 5 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1
     sg13g2_xor2_1 1 sg13g2_xnor2_1 2 sg13g2_mux2_1 1
 }
-# ECO stages
-# A new cone taps a start net within this window of the worst setup slack
-# through a buffer of its own.
-set eco_isolation_window 0.5
-set eco_isolation_buffer sg13g2_buf_1
-# Layers of the nets that a metal-only change reroutes
-set eco_spare_layers Metal2-Metal4
-# A new load further than this from its driver, in um, goes behind a spare buffer
-set eco_spare_reach 150.0
+
 # Regions: name, kind (instances or the cone in front of macro pins), pattern,
 # cone depth, mix, islands, clock of the island's flop
 set spare_regions {
@@ -124,9 +116,9 @@ set spare_regions {
 }
 
 # Clock tree
-# The cells' Liberty limits every net, clocks too, to a fanout of 8. A leaf
-# cluster of 100 um fills to those 8 pins among the spread registers of the
-# lane bands, where 60 um left most leaves with 3 or 4.
+# The cells' Liberty limits every net, clocks too, to a fanout of 8. Leaf
+# clusters of 6 within 100 um leave two pins of every leaf for flops that a
+# later change adds; at 60 um most lane band leaves had only 3 or 4.
 set clock_max_fanout 8
 set cts_cluster_size 6
 set cts_cluster_diameter 100.0
@@ -144,10 +136,12 @@ set clock_delay_cell sg13g2_buf_4
 set clock_delay_limit 24
 
 # Timing repair
-# The SRAMs' clock pins get 0.1 ns more hold uncertainty than the registers
-# during repair, because their hold at the fast corner is near 1 ns and the
-# routed wires come out faster than estimated.
-set hold_margin 0.03
+# Hold is repaired to 0.05 ns, since a margin of 0.03 ns left 14 ps at
+# sign-off on the scan paths of the shift mode. The SRAMs' clock pins get
+# 0.1 ns more hold uncertainty than the registers during repair, because
+# their hold at the fast corner is near 1 ns and the routed wires come out
+# faster than estimated.
+set hold_margin 0.05
 set sram_hold_extra 0.10
 set setup_margin 0.05
 
