@@ -1,6 +1,7 @@
 # Functional ECO on a routed database
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
 set ::clock_tree_built 1
 set start_odb $::env(ECO_START)
 set start_chains $::env(ECO_START_CHAINS)
@@ -22,6 +23,32 @@ proc worst_slack {delay scene} {
     get_property $path slack
 }
 
+# List the five worst setup paths that run through start cells alone
+# Before the change every path does.
+proc report_unchanged_paths {file} {
+    set output [open $file w]
+    set count 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+        set unchanged 1
+        if {[info exists ::start_places]} {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set cell [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                if {![dict exists $::start_places $cell]} {
+                    set unchanged 0
+                    break
+                }
+            }
+        }
+        if {!$unchanged} continue
+        puts $output [format "%.3f %s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        if {[incr count] == 5} break
+    }
+    close $output
+}
+
 # Write the margins of the two stages and the worst slacks at both corners,
 # with the layout margins and with the functional constraints alone
 proc report_timing_state {label file} {
@@ -39,6 +66,7 @@ proc report_timing_state {label file} {
     foreach scene {slow fast} {
         puts $output [format "functional_setup_%s %.3f" $scene [worst_slack max $scene]]
     }
+    report_unchanged_paths $::reports/${label}_unchanged.txt
     read_sdc $::env(MARGINS_SDC)
     set margins [open $::reports/${label}_margins.txt]
     foreach line [split [read $margins] \n] {
@@ -120,6 +148,40 @@ global_route -start_incremental
 source $patch
 set touched_nets {}
 set new_insts {}
+
+# Find the tapped start nets within the isolation window of the worst slack
+# A new cone that loads such a net takes it through a buffer of its own, so
+# that the paths already through the net keep their slack.
+unset_path_exceptions -setup -to [get_cells {u_lane*.u_weight.high_* u_lane*.u_weight.low_*}]
+unset_path_exceptions -setup -to [get_pins {u_combiner.u_posterior*.u_macro/A_DIN[*]}]
+set worst_start_slack [worst_slack max slow]
+set critical_nets {}
+foreach entry [concat $eco_new_registers $eco_new_cells] {
+    foreach connection [lindex $entry 3] {
+        lassign $connection pin kind name other_pin
+        if {$kind eq "db"} {
+            set net [$block findNet $name]
+        } elseif {$kind eq "new_pin"} {
+            set inst [$block findInst $name]
+            set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $other_pin] getNet]}]
+        } else {
+            continue
+        }
+        if {$net eq "NULL" || [dict exists $critical_nets [$net getName]]} continue
+        set slack ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            }
+        }
+        if {$slack ne "" && $slack < $worst_start_slack + $eco_isolation_window} {
+            dict set critical_nets [$net getName] $slack
+        }
+    }
+}
+puts [format "flow: %d tapped nets within %.1f ns of the worst functional slack %.3f ns" [dict size $critical_nets] \
+    $eco_isolation_window $worst_start_slack]
+read_sdc $::env(MARGINS_SDC)
 
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -359,6 +421,9 @@ foreach name $eco_removed_registers {
 # repair buffers behind them
 proc sweepable {inst} {
     set master [[$inst getMaster] getName]
+    if {[string match ${::spare_prefix}_* [$inst getName]]} {
+        error "the sweep reached spare cell [$inst getName], which must stay in place unconnected"
+    }
     if {[$inst isDoNotTouch] || [string match RM_* $master] || $master in $::scan_masters
         || $master eq $::lockup_master || [string match sg13g2_*lgcp* $master]} {
         return 0
@@ -374,6 +439,17 @@ proc sweepable {inst} {
 # Nets go through the queue by name, since a swept net's handle is gone.
 set swept {}
 set queue $lost_loads
+if {[info exists ::env(ECO_SWEEP_PROBE)] && $::env(ECO_SWEEP_PROBE) ne ""} {
+    set probe [must_find_inst $::env(ECO_SWEEP_PROBE)]
+    set probe_net [odb::dbNet_create $block sweep_probe_net]
+    foreach iterm [$probe getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $probe_net
+        }
+    }
+    lappend queue sweep_probe_net
+    puts "flow: probe: the output of [$probe getName] is put among the nets that lost their loads"
+}
 while {[llength $queue]} {
     set queue [lassign $queue net_name]
     set net [$block findNet $net_name]
@@ -529,6 +605,89 @@ proc nearest_branch {net point limit} {
     return $best
 }
 
+# Isolate the new loads of critical nets
+# The buffer stands beside the pin of the net's nearest branch to the new
+# loads, so that the net itself gains only a short stub and one input.
+set isolated 0
+set isolated_nets {}
+set by_net {}
+foreach pending $pending_branches {
+    lassign $pending iterm net
+    if {[$iterm getNet] ne $net} continue
+    dict lappend by_net [$net getName] $iterm
+}
+# A net far from its new loads is isolated too, whatever its slack, since
+# the long branch would load a driver that was sized without it
+set far_reach [expr {$eco_isolation_reach * $dbu}]
+dict for {name iterms} $by_net {
+    if {[dict exists $critical_nets $name]} continue
+    set net [$block findNet $name]
+    set x [median [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]]
+    set y [median [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]]
+    set branch [nearest_branch $net [list $x $y] $clock_max_fanout]
+    set nearest ""
+    foreach iterm [[expr {$branch eq "" ? $net : $branch}] getITerms] {
+        lassign [center [$iterm getInst]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq "" || $nearest <= $far_reach} {
+        dict unset by_net $name
+    }
+}
+foreach name [dict keys $by_net] {
+    if {![dict exists $critical_nets $name]} {
+        dict set critical_nets $name far
+    }
+}
+set kept {}
+foreach pending $pending_branches {
+    lassign $pending iterm net
+    if {![dict exists $by_net [$net getName]]} {
+        lappend kept $pending
+    }
+}
+set pending_branches $kept
+set isolation_master [$db findMaster $eco_isolation_buffer]
+dict for {name iterms} $by_net {
+    set net [$block findNet $name]
+    set x [median [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]]
+    set y [median [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]]
+    set branch [nearest_branch $net [list $x $y] $clock_max_fanout]
+    if {$branch eq ""} {
+        set branch $net
+    }
+    set best ""
+    foreach iterm [$branch getITerms] {
+        lassign [center [$iterm getInst]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block $isolation_master ${eco_name}_isolate_$isolated]
+    set output [new_net ${eco_name}_isolate_net_$isolated]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $output
+    lassign $best px py
+    $buffer setLocation [expr {$px - [$isolation_master getWidth] / 2}] [expr {$py - [$isolation_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    touch $branch
+    touch $output
+    dict set isolated_nets [$branch getName] 1
+    incr isolated
+    puts "flow: $name isolated from [llength $iterms] new loads ([dict get $critical_nets $name])"
+}
+puts "flow: $isolated isolation buffers"
+
 # Move each database connection to the branch nearest its pin
 # A net that already carries its fanout limit everywhere keeps the root.
 set branch_moves 0
@@ -583,6 +742,16 @@ proc clock_leaves {root} {
     }
     return $leaves
 }
+# A leaf that clocks a lockup latch serves no new flop: the latch's leaf
+# stands apart from the registers' leaves and would widen the clock's spread
+proc leaf_of_registers {leaf} {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::lockup_master} {
+            return 0
+        }
+    }
+    return 1
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach entry $eco_new_registers {
     lassign $entry name master clock connections
@@ -598,7 +767,7 @@ foreach entry $eco_new_registers {
     lassign [center $inst] x y
     set best ""
     foreach leaf [clock_leaves $root] {
-        if {[llength [$leaf getITerms]] - 1 >= $clock_max_fanout} continue
+        if {[llength [$leaf getITerms]] - 1 >= $clock_max_fanout || ![leaf_of_registers $leaf]} continue
         set driver [net_driver $leaf]
         if {$driver eq ""} continue
         lassign [center [$driver getInst]] bx by
@@ -840,16 +1009,22 @@ foreach net [$block getNets] {
     }
 }
 set rerouted 0
+# A critical net that only gained an isolation buffer keeps its wires, and
+# the router adds the buffer's branch to them, so that its paths keep their
+# route.
+set kept_wires 0
 dict for {name -} $touched_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [dict exists $isolated_nets $name]} {
+        incr kept_wires
+    } elseif {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr rerouted
 }
-puts "flow: $rerouted nets to route"
+puts "flow: $rerouted nets to route, $kept_wires of them on their own wires"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route in detail on the routing threads

@@ -422,9 +422,12 @@ def check(args, directions):
     routed_signals = miter.add(routed, "routed", list(routed_ends.values()))
     literal = miter.solve(args.work, [new_signals[net] for net in new_ends.values()] +
                           [routed_signals[net] for net in routed_ends.values()])
-    # The lockup latches are the scan stitching's own.
+    # The lockup latches are the scan stitching's own, and the spare flops the
+    # layout's, which the new netlist lacks.
     missing = sorted(set(new_ends) - set(routed_ends))
-    extra = sorted(key for key in set(routed_ends) - set(new_ends) if not key[0].startswith("scan_lockup_"))
+    spares = sorted(key for key in set(routed_ends) - set(new_ends) if key[0].startswith("spare_"))
+    extra = sorted(key for key in set(routed_ends) - set(new_ends)
+                   if not key[0].startswith("scan_lockup_") and not key[0].startswith("spare_"))
     differ = [key for key, net in sorted(new_ends.items())
               if key in routed_ends and literal[new_signals[net]] != literal[routed_signals[routed_ends[key]]]]
     for cell, pin in missing[:20]:
@@ -433,7 +436,8 @@ def check(args, directions):
         log(f"check: {cell}/{pin} is not in {args.new_synth}")
     for cell, pin in differ[:20]:
         log(f"check: {cell}/{pin} differs")
-    log(f"check: {len(new_ends)} endpoints, {len(missing)} missing, {len(extra)} extra, {len(differ)} differ")
+    log(f"check: {len(new_ends)} endpoints, {len(missing)} missing, {len(extra)} extra, {len(differ)} differ, "
+        f"{len(spares)} of spare flops left out")
     return len(missing) + len(extra) + len(differ)
 
 

@@ -34,6 +34,9 @@ def main():
             sys.exit(f"frozen: {options.changes}:{number}: cannot read '{line.rstrip()}'")
         # Drop the escapes of the layout's bus brackets, as the check prints names
         names[words[0]].append(words[1].replace("\\", ""))
+    spares = [name for kind in ("removed", "moved", "resized") for name in names[kind] if name.startswith("spare_")]
+    if spares:
+        sys.exit(f"frozen: spare cells changed by the stage: {' '.join(spares[:10])}")
     if len(names["moved"]) > 400:
         sys.exit(f"frozen: {len(names['moved'])} start cells moved, over 400")
 

@@ -1,0 +1,18 @@
+# ECO settings
+
+# Isolation of critical taps
+# A new cone taps a start net within this window of the worst setup slack
+# through a buffer of its own. At 0.5 ns a far tap on a register output
+# 0.85 ns from the worst slack still cost its paths 0.68 ns.
+set eco_isolation_window 1.0
+set eco_isolation_buffer sg13g2_buf_1
+
+# A tap whose new loads lie further than this from the tapped net's nearest
+# pin, in um, is isolated as well
+set eco_isolation_reach 150.0
+
+# Metal-only changes
+# The changed nets stay below Metal5, and a new load further than the reach
+# from its driver, in um, goes behind a spare buffer.
+set eco_spare_layers Metal2-Metal4
+set eco_spare_reach 150.0
