@@ -183,3 +183,105 @@ posterior path starts at the product registers and runs through the
 carry-in. The LLR registers lose about 0.5 ns in the estimate because the
 scaling adder's bits 7:4 now also drive the rounding, so check that stage
 on the routed ECO 2 layout.
+
+ECO 2 on spare cells
+--------------------
+
+For a metal-only release, ECO 2 is built from the spare cells of the
+combiner's islands and wired onto the ECO 1 logic, whose adders stay as
+they are. The patch takes the value that ECO 1 writes to the posterior
+SRAMs (``s``), adds the rounding carry and saturates the sum, so each
+half writes ``saturate_posterior(s + c)`` with the functions of
+``eco2/rtl.patch``. Bits 7:4 of the dropped byte are rebuilt from the
+nibble product registers (``product_low[7:4] + product_high[3:0]``), and
+the zero test of bits 3:0 and the LLR sign come from the same registers as
+in the RTL patch. Bits 15:7 of a saturated posterior are all equal to its
+sign, so one output drives those nine SRAM pins.
+
+``eco2/llr_patch.sv`` holds the patch as module ``dwb_llr_patch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Net in the ECO 1 netlist
+   * - ``sum_i[15:0]``, ``sum_q[15:0]``
+     - in
+     - ``A_DIN[15:0]`` and ``A_DIN[31:16]`` of the posterior SRAMs before the patch
+   * - ``low_i[7:4]``, ``low_q[7:4]``
+     - in
+     - ``u_combiner.product_low_i_q[7:4]``, ``product_low_q_q[7:4]``
+   * - ``high_i[3:0]``, ``high_q[3:0]``
+     - in
+     - ``u_combiner.product_high_i_q[3:0]``, ``product_high_q_q[3:0]``
+   * - ``comb_i[3:0]``, ``comb_q[3:0]``
+     - in
+     - ``u_combiner.combined_i_q[3:0]``, ``combined_q_q[3:0]``
+   * - ``scale[3:0]``
+     - in
+     - ``u_combiner.noise_scale_q[3:0]``
+   * - ``llr_sign_i``, ``llr_sign_q``
+     - in
+     - ``u_combiner.llr_i_q[15]``, ``llr_q_q[15]``
+   * - ``post_i[6:0]``, ``post_q[6:0]``
+     - out
+     - ``A_DIN[6:0]`` and ``A_DIN[22:16]``
+   * - ``sign_i``, ``sign_q``
+     - out
+     - ``A_DIN[15:7]`` and ``A_DIN[31:23]``
+
+``eco2/llr_patch.taps`` gives each port bit as ``PORT KIND INSTANCE PIN``,
+read by the layout stage as well. A ``source`` reads the net at the head of
+the buffer chain in front of the pin, a ``register`` reads the output of
+the register whose name starts with ``INSTANCE`` and synthesis's suffix,
+and a ``sink`` moves the loads in front of the pin to the port's output. In
+the synthesized netlist those are the pins themselves. In the routed
+database the layout stage moves the loads of the net nearest the pin that a
+hold delay cell drives, so that the patch, whose own delay outlasts the hold
+margin that those cells gave, bypasses them; where the chain has no delay
+cell it moves the loads of the head net. Taps name the pins of
+``u_combiner.u_posterior0.u_macro``, whose nets ``u_posterior1`` shares.
+
+Use these targets, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco2-patch-map``
+     - ``build/eco2/llr_patch/mapped.v``, the patch mapped onto the types of
+       ``spare_datapath_mix`` in ``flow/settings.tcl`` at the slow corner,
+       and ``counts.txt``, its cells by type beside what the islands hold
+   * - ``make eco2-patched-netlist``
+     - ``build/eco2/llr_patch/patched.v``, the ECO 1 synthesized netlist
+       with the patch cells (``eco2_spare_patch_*``) and nets
+       (``eco2_patch_net_*``) wired at the taps
+   * - ``make eco2-equiv-patch``
+     - the patched netlist proved against the ECO 2 RTL, in
+       ``build/eco2/equiv_patch/``
+   * - ``make eco2-patch-cases``
+     - the mapped patch simulated against its RTL and the bench's own
+       arithmetic, log in ``build/eco2/llr_patch/cases.log``
+
+``make eco2-equiv-patch-fails`` and ``make eco2-patch-cases-fails`` run the
+same checks on a copy with the gate that drives ``post_i[1]`` turned from
+NOR into NAND, and pass only when the check fails. The patched netlist is
+rebuilt from the ECO 1 netlist as it stands, so run ``make eco1-synth``
+first if ``build/eco1/synth/`` is missing.
+
+The mapping is built for area with every output bounded to 1.5 ns
+(``eco2/llr_patch.sdc``), the lower end of the 1.5 to 2 ns that the
+posterior write path has to spare. Without the bound the patch takes 118
+cells and 20 gate levels, about 4.5 ns at the slow corner. With it, 136
+cells in 11 levels meet 1.5 ns by the estimate of the layout. Before any
+repair the sign outputs, which drive 18 SRAM pins each, take 1.84 ns, so
+their nets need buffers from the islands.
+
+The bench ``eco2/llr_patch_tb.sv`` runs exact halves of both signs, products
+one step from a half (each branch of the zero test), first repetitions,
+accumulations that climb to 127, fall to -127 and come back, sums that
+reach -128 and 128, rounding carries through every bit, 20,000 random
+entries chained as repetitions and 20,000 random values of every port. It
+checks that -128 is never written.
