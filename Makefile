@@ -13,6 +13,7 @@ include ci.mk
 include tests/checks.mk
 include eco.mk
 -include eco_flow.mk
+-include eco_spares.mk
 
 NETLIST ?= $(BUILD)/synth/dewberry.v
 SDC ?= constraints/dewberry_func.sdc

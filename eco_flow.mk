@@ -19,7 +19,7 @@ ECO_CORNER_SPEFS = $(wildcard $(1)/slow_1p08V_125C.spef $(1)/fast_1p32V_m40C.spe
 
 ECO_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib))
-ECO_FILES = flow/eco_steps.tcl scripts/eco_patch.py flow/setup.tcl flow/settings.tcl \
+ECO_FILES = flow/eco_steps.tcl flow/eco_settings.tcl scripts/eco_patch.py flow/setup.tcl flow/settings.tcl \
 	constraints/dewberry_func.sdc constraints/dewberry_shift.sdc \
 	constraints/dewberry_ports.tcl
 ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
@@ -30,7 +30,7 @@ ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.j
 
 # Setup reserves that each revision still keeps for later changes: ECO 1
 # spends the lane weight stage's, ECO 2 the posterior add stage's
-eco1_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=1.5
+eco1_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=4.5
 eco2_RESERVES = WEIGHT_RESERVE_NS=0 POSTERIOR_RESERVE_NS=0
 
 eco1_FROZEN_REASON = ECO 1 is made on the routed and signed-off base database, and its clock tree and placement are kept
@@ -143,4 +143,74 @@ endif
 endif
 
 $(eval $(call eco_layout,eco1,$(ECO1_BUILD),$(ECO_BASE),$(ECO_BASE_NETLIST),$(ECO1_NETLIST),$(ECO1_SPEF_DIR),frozen))
-$(eval $(call eco_layout,eco2,$(ECO2_BUILD),$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO2_NETLIST),$(ECO2_SPEF_DIR)))
+# ECO 2 is made from the spare cells as a metal-only change (eco_spares.mk)
+
+# LLR format patch on spare cells
+# ECO 2 as a metal-only change: the patch is mapped onto the spare cell types,
+# wired into the ECO 1 synthesized netlist at its taps, proved against the
+# ECO 2 RTL and simulated case by case against the patch's RTL.
+LLR_PATCH_DIR = $(PATCH_DIR)
+LLR_PATCH_TAPS ?= eco/eco2/llr_patch.taps
+LLR_PATCH_MAPPED = $(LLR_PATCH_DIR)/mapped.v
+LLR_PATCH_NETLIST = $(LLR_PATCH_DIR)/patched.v
+LLR_PATCH_SEED ?= 1
+
+.PHONY: eco2-patch-map eco2-patched-netlist eco2-equiv-patch eco2-equiv-patch-fails eco2-patch-cases \
+	eco2-patch-cases-fails
+
+eco2-patch-map:
+	$(MAKE) -f tools/tools.mk map-patch PATCH_DIR=$(LLR_PATCH_DIR)
+
+# Wire the mapped patch into the ECO 1 netlist
+# The ECO 1 netlist is read as it stands and is no prerequisite, so that this
+# never synthesizes ECO 1 again; the patched netlist is written on every call.
+$(LLR_PATCH_NETLIST): $(LLR_PATCH_MAPPED) $(LLR_PATCH_TAPS) scripts/llr_patch.py FORCE
+	@test -f $(ECO1_NETLIST) || { echo "llr_patch: no $(ECO1_NETLIST), run make eco1-synth"; exit 1; }
+	python3 scripts/llr_patch.py apply --netlist $(ECO1_NETLIST) --mapped $(LLR_PATCH_MAPPED) --taps $(LLR_PATCH_TAPS) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@
+
+eco2-patched-netlist: $(LLR_PATCH_NETLIST)
+
+# Prove the patched netlist against the ECO 2 RTL
+# The job runs without hints. Synthesis did not write this netlist, so the
+# stages of either ECO synthesis end their ladder undecided and the job starts
+# over without them, which took three times as long. The ECO 2 netlist is no
+# input, so -o keeps it from being rebuilt.
+LLR_PATCH_EQUIV = $(MAKE) -f tools/tools.mk equiv -o $(ECO2_NETLIST) BUILD=$(ECO2_BUILD) \
+	RTL_FILES="$(call ECO_RTL,eco2)" EQUIV_STAGES=none
+
+eco2-equiv-patch: $(LLR_PATCH_NETLIST) build/eco2/src/design.json
+	$(LLR_PATCH_EQUIV) EQUIV_NETLIST=$(LLR_PATCH_NETLIST) EQUIV_DIR=$(ECO2_BUILD)/equiv_patch
+
+# Show that the proof fails on the patched netlist with one patch gate changed
+# The gate that drives bit 1 of the i half turns from NOR into NAND, which
+# the exact halves of the cases already show.
+LLR_PATCH_SWAP = --master sg13g2_nand2_1 $(addprefix --liberty ,$(ECO_LIBERTY))
+
+eco2-equiv-patch-fails: $(LLR_PATCH_NETLIST) build/eco2/src/design.json
+	python3 scripts/llr_patch.py swap --netlist $(LLR_PATCH_NETLIST) --driver eco2_patch_net_post_i_1 \
+	    --prefix eco2_spare_patch_ $(LLR_PATCH_SWAP) --out $(LLR_PATCH_DIR)/patched_swapped.v
+	if $(LLR_PATCH_EQUIV) EQUIV_NETLIST=$(LLR_PATCH_DIR)/patched_swapped.v EQUIV_DIR=$(ECO2_BUILD)/equiv_patch_fails; then \
+	    echo "check: the proof passed a patched netlist with a changed gate"; exit 1; fi
+	@echo "check: the proof failed on the changed gate, as it must"
+
+# Simulate the mapped patch against its RTL, renamed, and the bench's arithmetic
+$(LLR_PATCH_DIR)/llr_patch_rtl.sv: eco/eco2/llr_patch.sv
+	mkdir -p $(@D)
+	sed 's/^module dwb_llr_patch\b/module dwb_llr_patch_rtl/' $< > $@
+
+LLR_PATCH_CASES = $(MAKE) -f tools/sim.mk sim-bench SIM_BENCH_TOP=llr_patch_tb SIM_BENCH_PASS="LLR PATCH PASS" \
+	SIM_BENCH_ARGS=+seed=$(LLR_PATCH_SEED)
+
+eco2-patch-cases: $(LLR_PATCH_MAPPED) $(LLR_PATCH_DIR)/llr_patch_rtl.sv
+	$(LLR_PATCH_CASES) SIM_BENCH_FILES="eco/eco2/llr_patch_tb.sv $(LLR_PATCH_DIR)/llr_patch_rtl.sv $(LLR_PATCH_MAPPED)" \
+	    SIM_BENCH_LOG=$(LLR_PATCH_DIR)/cases.log
+
+# Show that the cases fail on the mapped patch with one gate changed
+eco2-patch-cases-fails: $(LLR_PATCH_MAPPED) $(LLR_PATCH_DIR)/llr_patch_rtl.sv
+	python3 scripts/llr_patch.py swap --netlist $(LLR_PATCH_MAPPED) --driver "post_i[1]" $(LLR_PATCH_SWAP) \
+	    --out $(LLR_PATCH_DIR)/mapped_swapped.v
+	if $(LLR_PATCH_CASES) SIM_BENCH_LOG=$(LLR_PATCH_DIR)/cases_fails.log \
+	    SIM_BENCH_FILES="eco/eco2/llr_patch_tb.sv $(LLR_PATCH_DIR)/llr_patch_rtl.sv $(LLR_PATCH_DIR)/mapped_swapped.v"; then \
+	    echo "check: the cases passed a mapped patch with a changed gate"; exit 1; fi
+	@echo "check: the cases failed on the changed gate, as they must"

@@ -442,6 +442,7 @@ set queue $lost_loads
 if {[info exists ::env(ECO_SWEEP_PROBE)] && $::env(ECO_SWEEP_PROBE) ne ""} {
     set probe [must_find_inst $::env(ECO_SWEEP_PROBE)]
     set probe_net [odb::dbNet_create $block sweep_probe_net]
+    $probe setDoNotTouch 0
     foreach iterm [$probe getITerms] {
         if {[$iterm isOutputSignal]} {
             $iterm connect $probe_net

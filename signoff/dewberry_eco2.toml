@@ -1,5 +1,6 @@
-# Dewberry-MRC sign-off configuration of ECO 2 (LLR format) on the routed ECO 1 revision, so both ECOs
-include = ["signoff/dewberry.limits.toml", "signoff/dewberry_eco2.frozen.toml"]
+# Dewberry-MRC sign-off configuration of ECO 2 (LLR format) on the routed ECO 1 revision, so both ECOs,
+# made as a metal-only change from the spare cells
+include = ["signoff/dewberry.limits.toml"]
 design = "build/eco2/src/design.json"
 patience = 3
 
@@ -7,7 +8,7 @@ patience = 3
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/eco2/synth/dewberry.v"
+synth = "build/eco2/llr_patch/patched.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
@@ -65,10 +66,22 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# The frozen table, with the cells that the change removed, moved or
-# resized and its new registers, is generated into dewberry_eco2.frozen.toml
-# by make eco2-frozen
+# ECO 2 changes only metal and vias below Metal5: every cell, place and
+# base layer, the clock tree and the upper masks stay as in ECO 1
+[frozen]
+start = "build/eco1/final.def"
+keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 is wired from spare cells on the routed ECO 1 database as a metal-only change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 400
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
