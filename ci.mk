@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/dewberry.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-signoff ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails
+.PHONY: ci ci-model ci-signoff ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
 
-ci: ci-model ci-signoff ci-flow equiv ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails
+ci: ci-model ci-signoff ci-flow equiv ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
 	@echo "ci: every step passed"
 
 # Reference model and generated cases
@@ -56,3 +56,10 @@ ci-eco-patch-fails:
 	    > $(CI_OUT)/bad_eco/log 2>&1; then \
 	    cat $(CI_OUT)/bad_eco/log; echo "ci: a changed patch still applied"; exit 1; fi
 	grep "does not apply" $(CI_OUT)/bad_eco/log
+
+# The LLR format patch on spare cell types: its cases against its RTL, once
+# more on a patch with a changed gate, and the proof of the ECO 1 netlist
+# with the patch against the ECO 2 RTL
+ci-llr-patch: ci-eco1 ci-eco2
+	@echo "ci: cases and proof of the LLR format patch on spare cells"
+	$(MAKE) eco2-patch-cases eco2-patch-cases-fails eco2-equiv-patch

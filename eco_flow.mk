@@ -24,9 +24,9 @@ ECO_FILES = flow/eco_steps.tcl flow/eco_settings.tcl scripts/eco_patch.py flow/s
 	constraints/dewberry_ports.tcl
 ECO_RTL = $(shell python3 scripts/eco_sources.py --files build/$(1)/src/design.json)
 
-.PHONY: eco1-frozen eco2-frozen eco1 eco2 eco1-gds eco2-gds eco1-equiv eco2-equiv eco1-equiv-synth eco2-equiv-synth \
-	eco1-equiv-routed eco2-equiv-routed eco1-equiv-direct eco2-equiv-direct eco1-scan-shift eco2-scan-shift \
-	eco1-timing-checks eco2-timing-checks
+.PHONY: eco1-frozen eco1 eco1-gds eco1-equiv eco1-equiv-synth \
+	eco1-equiv-routed eco1-equiv-direct eco1-scan-shift \
+	eco1-timing-checks
 
 # Setup reserves that each revision still keeps for later changes: ECO 1
 # spends the lane weight stage's, ECO 2 the posterior add stage's

@@ -30,6 +30,21 @@ detailed_route -output_drc $reports/eco_final_drc.rpt -bottom_routing_layer Meta
 set_thread_count $threads
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_final_antennas.txt]
+
+# Cure antennas with metal bridges alone
+# The router leaves wires read from a file as they are, so a long changed
+# net that breaks the antenna rule is bridged here, with no diode.
+set bridged 0
+if {$antennas} {
+    puts "flow: $antennas antenna violations, bridged with metal"
+    repair_antennas $antenna_cell -jumper_only
+    set_thread_count $routing_threads
+    detailed_route -output_drc $reports/eco_final_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    set_thread_count $threads
+    set violations [detailed_route_num_drvs]
+    set bridged $antennas
+    set antennas [check_antennas -report_file $reports/eco_final_antennas.txt]
+}
 if {[llength [$block getInsts]] != $cells} {
     error "the last route pass changed the cells, which a metal-only change must not"
 }
@@ -48,7 +63,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "flow: last route pass: $violations router violations, $antennas antenna violations, [llength $mended] changed nets mended, [llength $moved] held nets moved"
+puts "flow: last route pass: $violations router violations, $antennas antenna violations, $bridged bridged, [llength $mended] changed nets mended, [llength $moved] held nets moved"
 set moved_file [open $reports/eco_final_moved.txt w]
 puts $moved_file [join $moved \n]
 close $moved_file
@@ -103,6 +118,7 @@ report_checks -path_delay min -scenes fast -group_path_count 3 > $reports/eco_sh
 set summary [open $reports/eco_finish.txt w]
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
+puts $summary "antenna_nets_bridged $bridged"
 puts $summary "nets_mended [llength $mended]"
 puts $summary "held_nets_moved [llength $moved]"
 close $summary

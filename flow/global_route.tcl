@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin
 puts "flow: repairing setup on the routes"
 repair_timing -setup -setup_margin $route_setup_margin
 puts "flow: repairing hold on the routes"

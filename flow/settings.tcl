@@ -149,6 +149,12 @@ set setup_margin 0.05
 # weight stage lost 0.26 ns from the global routes to sign-off's extraction.
 set route_setup_margin 0.3
 
+# Capacitance and slew are repaired at global route with 15% in hand,
+# because sign-off takes the extraction's capacitance times 1.12 at the slow
+# corner, and read 327 fF on a net that the flow kept under the limit of
+# 300 fF.
+set route_limit_margin 15
+
 # Routing
 set routing_threads 8
 set clock_layers Metal3-Metal5
