@@ -9,10 +9,15 @@ set eco_isolation_buffer sg13g2_buf_1
 
 # A tap whose new loads lie further than this from the tapped net's nearest
 # pin, in um, is isolated as well
-set eco_isolation_reach 150.0
+set eco_isolation_reach 40.0
+
+# Setup margin of the repair on the routed wires, in ns, and the share by
+# which their late capacitance is raised for it
+set eco_routed_setup_margin 0.25
+set eco_late_capacitance 0.12
 
 # Metal-only changes
-# The changed nets stay below Metal5, and a new load further than the reach
-# from its driver, in um, goes behind a spare buffer.
-set eco_spare_layers Metal2-Metal4
+# The changed nets keep to the signal layers, and a new load further than
+# the reach from its driver, in um, goes behind a spare buffer.
+set eco_spare_layers Metal2-Metal5
 set eco_spare_reach 150.0

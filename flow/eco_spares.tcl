@@ -172,6 +172,37 @@ proc sink_net {instance pin} {
         set net $before
     }
 }
+# The macro pins that a head net reaches through repeaters and inverter
+# pairs: the chains to both posterior SRAMs, which layout may have split
+proc macro_pins_of {head} {
+    set pins {}
+    set queue [list $head]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend pins [list [$inst getName] [[$load getMTerm] getName]]
+            } elseif {[is_repeater $inst]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[is_inverter $inst]} {
+                set inner [[$inst findITerm Y] getNet]
+                foreach second [net_loads $inner] {
+                    if {[is_inverter [$second getInst]] && [llength [net_loads $inner]] == 1} {
+                        lappend queue [[[$second getInst] findITerm Y] getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no macro pin behind [$head getName]"
+    }
+    return $pins
+}
 set port_nets {}
 set sinks {}
 foreach tap $patch_taps {
@@ -180,9 +211,11 @@ foreach tap $patch_taps {
         source { dict set port_nets $port [head_net $instance $pin] }
         register { dict set port_nets $port [register_net $instance $pin] }
         sink {
-            set net [sink_net $instance $pin]
-            if {[lsearch -exact [expr {[dict exists $sinks $port] ? [dict get $sinks $port] : {}}] $net] < 0} {
-                dict lappend sinks $port $net
+            foreach target [macro_pins_of [head_net $instance $pin]] {
+                set net [sink_net {*}$target]
+                if {[lsearch -exact [expr {[dict exists $sinks $port] ? [dict get $sinks $port] : {}}] $net] < 0} {
+                    dict lappend sinks $port $net
+                }
             }
         }
     }
@@ -439,11 +472,32 @@ foreach net [dict values $patch_nets] {
     }
 }
 
-# Drive long new wires through spare buffers
+# Drive long new wires and overloaded taps through spare buffers
 # A driver whose new loads lie beyond the reach gets a spare buffer beside
-# it, which takes over those loads. Start nets keep their own loads.
+# it, which takes over those loads, and a start net that the new loads would
+# take past the fanout limit hands all of them to such a buffer. Start nets
+# keep their own loads.
 set reach [expr {$eco_spare_reach * $dbu}]
 set long_buffers {}
+
+# A net behind a plain buffer of a start net, with room for one more load
+proc branch_with_room {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach load [net_loads $current] {
+            set inst [$load getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            if {[llength [net_loads $output]] < $::clock_max_fanout} {
+                return $output
+            }
+            lappend queue $output
+        }
+    }
+    return ""
+}
 set drivers {}
 foreach net [concat [dict values $patch_nets] [dict values $port_nets]] {
     if {[lsearch -exact $drivers $net] < 0} {
@@ -455,11 +509,34 @@ foreach net $drivers {
     if {$driver eq ""} continue
     lassign [center [$driver getInst]] dx dy
     set far {}
-    foreach load [net_loads $net] {
+    set new_loads {}
+    set loads [net_loads $net]
+    foreach load $loads {
         if {[lsearch -exact $used_spares [$load getInst]] < 0} continue
+        lappend new_loads $load
         lassign [center [$load getInst]] lx ly
         if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
             lappend far $load
+        }
+    }
+    set source $net
+    if {[llength $loads] > $clock_max_fanout} {
+        set far $new_loads
+        # A full start net gives the buffer a branch of its own buffer tree
+        # with room, or else hands the buffer its farthest old load
+        if {[llength $loads] - [llength $new_loads] + 1 > $clock_max_fanout} {
+            set source [branch_with_room $net]
+            if {$source eq ""} {
+                set source $net
+                set old_loads [lmap load $loads {expr {[lsearch -exact $new_loads $load] < 0 ? $load : [continue]}}]
+                set keyed [lmap load $old_loads {
+                    lassign [center [$load getInst]] lx ly
+                    list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load
+                }]
+                lappend far [lindex [lsort -integer -decreasing -index 0 $keyed] 0 1]
+            } else {
+                lassign [center [[net_driver $source] getInst]] dx dy
+            }
         }
     }
     if {![llength $far]} continue
@@ -469,7 +546,7 @@ foreach net $drivers {
     $buffer setDoNotTouch 0
     set branch [odb::dbNet_create $block eco2_patch_net_long_[llength $long_buffers]]
     dict set patch_nets [$branch getName] $branch
-    rewire [$buffer findITerm A] $net
+    rewire [$buffer findITerm A] $source
     rewire [$buffer findITerm X] $branch
     foreach load $far {
         rewire $load $branch

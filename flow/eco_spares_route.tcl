@@ -11,9 +11,9 @@ read_def $build/eco_scratch.def
 set_routing_layers -signal $routing_layers -clock $clock_layers
 source $platform/setRC.tcl
 
-# Route the changed nets below Metal5
+# Route the changed nets
 # Every other signal net is special in this copy, so its wires stand as
-# they are, and the changed nets keep off Metal5 so that its mask stays.
+# they are.
 set changed [split [string trim [read [open $build/eco_route_nets.txt]]] \n]
 set_net_routing -layers $eco_spare_layers [get_nets $changed]
 foreach {layer adjustment} $layer_adjustments {

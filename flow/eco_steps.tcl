@@ -973,7 +973,7 @@ estimate_parasitics -placement
 start_parasitics
 hold_start 1
 set locked [lock_start]
-repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin -case_ports
 puts "flow: repairing setup and hold on the new nets"
 repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
@@ -1042,12 +1042,17 @@ puts "flow: $violations router violations"
 
 # Mend what the routed wires miss, on extracted parasitics
 # A round repairs hold and setup on the new nets as before the route, and
-# routes what it changed.
+# routes what it changed. The late capacitance is raised by 12% and setup is
+# repaired to a margin, because sign-off's slow corner takes 1.12 times this
+# extraction's capacitance: a lane 3 path of ECO 1 that met here by 0.24 ns
+# missed by 0.175 ns there. The scan enable's
+# branches, which case analysis holds, are repaired too, since two new
+# flops broke the slew limit on one of them.
 set timing_rounds 0
 while {$timing_rounds < 2} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -roughly $eco_late_capacitance
     set hold_misses [expr {min([worst_slack min fast], [worst_slack min slow]) < 0}]
-    set setup_misses [expr {[worst_slack max slow] < 0}]
+    set setup_misses [expr {[worst_slack max slow] < $eco_routed_setup_margin}]
     if {!$hold_misses && !$setup_misses} break
     incr timing_rounds
     puts "flow: timing round $timing_rounds on the routed wires"
@@ -1059,9 +1064,9 @@ while {$timing_rounds < 2} {
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] $sram_clock_pins
     hold_start 1
     set locked [lock_start]
-    repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+    repair_design -max_wire_length $eco_max_wire_length -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin -case_ports
     if {$setup_misses} {
-        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_cell_moves -skip_placing_again
     }
     if {$hold_misses} {
         repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again

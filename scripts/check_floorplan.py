@@ -406,8 +406,11 @@ def check_chains(block, chains_path):
         lengths.append(len(order))
         listed.append(order)
         print(f"check: chain {chain}: {len(order)} flops")
-    missing = set(flops) - seen
+    # Spare flops stay out of the chains by design
+    spares = {name for name in set(flops) - seen if name.startswith("spare_")}
+    missing = set(flops) - seen - spares
     check(not missing, f"{len(missing)} flops are on no chain, such as {sorted(missing)[:1]}")
+    print(f"check: {len(spares)} spare flops on no chain")
     if lengths:
         check(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}")
     unknown = {name for name, clock in domain.items() if clock not in CLOCK_PORTS}

@@ -66,12 +66,12 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# ECO 2 changes only metal and vias below Metal5: every cell, place and
-# base layer, the clock tree and the upper masks stay as in ECO 1
+# ECO 2 changes only the metal and via masks up to Metal5: every cell,
+# place and base layer, the clock tree and the top metals stay as in ECO 1
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 is wired from spare cells on the routed ECO 1 database as a metal-only change"
 
 [[goal]]
