@@ -129,3 +129,9 @@ eco1-sweep-fails: $(ECO1_BUILD)/final.odb
 	    echo "check: the ECO 1 stage went on past a swept spare cell"; exit 1; fi
 	grep "the sweep reached spare cell $(ECO_SWEEP_PROBE_CELL)" build/eco1_probe/stage.log
 	@echo "check: the ECO 1 stage stopped at the spare cell, as it must"
+
+# The routed netlist against the ECO 2 RTL in one job, a listed miss as for
+# ECO 1: product bits of the lane multipliers stay undecided
+eco2-equiv-direct: $(ECO2M_BUILD)/final.v
+	$(MAKE) -f tools/tools.mk equiv BUILD=$(ECO2M_BUILD) RTL_FILES="$(call ECO_RTL,eco2)" EQUIV_NETLIST=$(ECO2M_BUILD)/final.v \
+	    EQUIV_STAGES=none EQUIV_WALL_S=7200
