@@ -354,3 +354,126 @@ LLR format (ECO 2)
        ECO 2 layout.
      - The sign-off slack check and the own margin check of the ECO 2
        layout
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the base, makes ECO 1 again on that base,
+and makes ECO 2 from the spares as a metal-only change. Two faults were
+found by reading the layouts of release 1.0 (rows 31 and 32). The plan of
+release 1.1 was then worked through case by case (rows 33 to 37), and the
+metal-only patch of ECO 2 was reviewed on its own, with concrete values
+taken through the mapped gates before they were wired (rows 38 to 41).
+The covered-by column names make targets and run records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - ECO 1 cost 0.215 ns of setup on an unchanged path (sign-off +0.395
+       to +0.180 ns, from ``u_lane1.tag_beam[32]`` to
+       ``u_lane1.u_update.step[12]``), because the copied cones tap nets on
+       that path directly and their wires were routed anew.
+     - Medium
+     - A tap on a net within 1.0 ns of the worst functional slack, or on a
+       net whose nearest pin lies more than 40 um from the new loads,
+       goes through a buffer of its own beside that pin, and the net keeps
+       its wires.
+     - Run record ECO 3 (the five worst unchanged paths before and after)
+   * - 32
+     - Seven of the eight threshold flops of ECO 1 hung on the lockup
+       latch's leaf (``clknet_leaf_12_axil_clk``), the only register file
+       leaf with room, which widened the ``axil_clk`` spread from 0.184 to
+       0.340 ns.
+     - Medium
+     - The base builds leaves of 6 sinks, so that every leaf keeps room
+       for two flops. A new flop joins the nearest leaf with room that
+       clocks no lockup latch.
+     - Run record ECO 3 (leaf of each new flop, spread of each clock
+       before and after)
+   * - 33
+     - A metal-only patch cannot use the adders' carry-in, keeps the hold
+       delay cells at the SRAM pins and stands at fixed points, so it
+       costs far more of the posterior add stage than the 1.807 ns of
+       release 1.0. With the specification's 1.5 ns the patch missed by
+       more than 4 ns in the first trial.
+     - High
+     - The base keeps 4.5 ns on that stage. The patch is mapped under a
+       delay bound, the combiner has 16 islands at the adders and the
+       scaling registers, long new wires take spare buffers, and the
+       patch bypasses the delay cells, whose margin its own delay
+       replaces.
+     - Run records Spares 1 (trials) and ECO 4 (routed stage slack), the
+       margin check of each level
+   * - 34
+     - A tie cell that drives every input of an island breaks the fanout
+       limit of 8 that sign-off checks.
+     - Medium
+     - ``flow/spares.tcl`` starts a new tie cell every 8 inputs (552 tie
+       cells for 2,200 spares).
+     - The ``electrical`` check of each level's sign-off
+   * - 35
+     - ECO 1's sweep of dead gates, or its frozen exceptions, take in spare
+       cells, whose outputs are open by design.
+     - High
+     - The sweep stops the stage when it reaches a spare, the frozen table
+       refuses a spare, and the endpoint comparison leaves spare flops out.
+     - ``make eco1-sweep-fails`` (stage stops at
+       ``spare_lane00_nand2_1_0``), the frozen table on a change list with
+       a spare (run record Own checks), ``runs/spares/eco1.csv`` (every
+       spare present, unmoved and free)
+   * - 36
+     - If the metal-only ECO 2 cannot pass, release 1.0's all-layer stage
+       must still run on the routed ECO 1 of release 1.1, whose spares it
+       would have to leave alone.
+     - Low
+     - The all-layer ECO 2 uses the same stage code as ECO 1
+       (``flow/eco_steps.tcl``), with the spare guards of row 35. It was
+       not needed, because the metal-only level passed sign-off, and its
+       stage script is kept in release 1.0.
+     - Not run on release 1.1. ECO 1 on base 1.1 runs the same code
+       (run record ECO 3).
+   * - 37
+     - A spare map written once from the base goes stale after each ECO.
+     - Low
+     - ``make spare-maps`` writes the map from each level's routed
+       database, and the maps are committed with their generator.
+     - ``runs/spares/base.csv``, ``eco1.csv`` and ``eco2.csv``
+   * - 38
+     - Exact halves. An LLR of +x.5 must round up to x+1 and one of -x.5
+       down to -(x+1). After the truncation of the scaling stage, -x.5 has
+       already become -(x+1), so the patch must add no carry for a negative
+       LLR at exactly one half.
+     - High
+     - The carry takes ``!llr_sign`` only when the dropped fraction is
+       exactly one half.
+     - ``make eco2-patch-cases`` (exact halves of both signs, and one step
+       either side of each)
+   * - 39
+     - Accumulates that reach +127, pass it and come back: once saturated
+       at +127, a later negative LLR must count down from +127, not from
+       the unsaturated sum.
+     - High
+     - The saturated value is what is written back, and the next add
+       starts from it.
+     - ``make eco2-patch-cases`` (climbs to +127 and back, and sums that
+       reach 128)
+   * - 40
+     - The same at -127.
+     - High
+     - As row 39.
+     - ``make eco2-patch-cases`` (descents to -127 and back)
+   * - 41
+     - -128 (``0xFF80``) must never be written, although a sum of -128
+       fits the 8-bit range.
+     - High
+     - A negative sum whose bits 6:0 are 0 and whose upper bits are all
+       ones saturates to ``0xFF81``.
+     - ``make eco2-patch-cases`` (sums of -128 and below; the bench fails
+       on any ``0xFF80``)

@@ -237,8 +237,9 @@ drives at most 8 clock pins.
      - Value
      - Reason
    * - Leaf cluster
-     - 8 pins within 100 um
-     - fills the leaves to the fanout limit among the lane bands' registers
+     - 6 pins within 100 um
+     - leaves two of the fanout limit's 8 pins on every leaf for flops that
+       an ECO adds (section Spare cells)
    * - Distance between tree cells
      - 600 um
      - a large clock buffer drives that much wire within the leaves' slew aim
@@ -372,6 +373,209 @@ lead makes them the early end of the tree. The lead saved 162 of the clock
 stage's 1,076 hold buffers and widened the ``clk`` spread from 0.263 to
 0.445 ns at the slow corner. It did not beat the tree builder's tree on
 spread and was not routed (run record SRAM clock lead trial).
+
+Spare cells
+-----------
+
+The base holds islands of spare cells, so that a change that comes after
+the base layers have gone to mask can still be made in metal alone. The
+islands are put in by ``flow/spares.tcl`` once global placement has placed
+the logic, and the detailed placement legalizes them with the rest, so they
+count in utilization, power and IR drop like any other cell.
+
+Cell types
+~~~~~~~~~~
+
+The mixes follow what the two ECOs of release 1.0 used. Their cones, as
+synthesis mapped them, held these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cone cells
+     - Most used types
+   * - Lane bands, ECO 1
+     - 70 a lane
+     - nor2b (31 a lane), o21ai, a21oi, nor2, buf, nor3, and2, inv
+   * - Register file, ECO 1
+     - 108
+     - a22oi (27), nand2, inv, o21ai, nor2, nor4, a21oi, nand3
+   * - Sequencer, ECO 1
+     - 23
+     - inv (10), a22oi (9)
+   * - Combiner, ECO 2
+     - 193
+     - xnor2 (30), a21o, xor2, nor2b, o21ai, nand2, a21oi, buf
+
+Their repairs added 113 buffers, 73 inverters and 12 hold delay cells to
+ECO 1, and 163 buffers and 112 inverters to ECO 2. The spares are
+single-strength cells of the types that cover these cones, with a four-input
+gate taken as two two-input ones and an a21o or a221oi as an a21oi with an
+inverter, plus buffers of two strengths for repairs. An island holds one of
+two mixes, one spare flop, the tie cells for its inputs, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - Gates
+     - Types and counts
+   * - Logic (lane bands, register file, sequencer)
+     - 25
+     - nor2b 3; nand2, nor2, a21oi, o21ai, inv, buf_2 2 each; nand2b, and2,
+       or2, nand3, nor3, a22oi, xor2, xnor2, mux2, buf_4 1 each
+   * - Data path (combiner)
+     - 37
+     - a21oi 5; nand2, nor2 4 each; nand3, buf_2 3 each; nor2b, nand2b,
+       nor3, o21ai, xnor2, inv 2 each; and2, or2, a22oi, xor2, mux2, buf_4
+       1 each
+
+Every input of a spare gate is tied low through a tie-low cell, and no tie
+cell drives more than 8 inputs, the fanout limit that sign-off checks. The
+outputs are open. Gates, tie cells and tie nets are ``dont_touch``, so that
+no repair sizes, buffers or removes them. The spare flop
+(``sg13g2_sdfrbpq_1``) has its data, scan data and scan enable tied low and
+its reset tied high. It takes its region's clock from the clock port before
+the tree is built, so the tree builder clocks it on a leaf of that clock,
+and it is left free of ``dont_touch``, which would keep it off the tree.
+The spare flops join no scan chain, so the chains keep the base's lengths
+(1,196 or 1,197 flops).
+
+Regions and islands
+~~~~~~~~~~~~~~~~~~~
+
+Each region spreads its islands over a grid on the middle 90% of its cells,
+with each grid point moved to the nearest cell of the region, so that no
+island lands in a channel or on a macro. After legalization an island's
+cells lie within about 65 um of each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells that place it
+     - Mix
+     - Islands
+     - Pitch
+     - Flop clock
+   * - Each lane band
+     - ``u_laneN``
+     - Logic
+     - 8
+     - about 190 um
+     - ``clk``
+   * - Register file
+     - ``u_regs``
+     - Logic
+     - 6
+     - about 50 um
+     - ``axil_clk``
+   * - Sequencer
+     - ``u_sequencer``
+     - Logic
+     - 2
+     - about 440 um
+     - ``clk``
+   * - Combiner
+     - the cone six gates deep in front of the posterior SRAMs' data pins
+     - Data path
+     - 12
+     - about 65 um
+     - ``clk``
+   * - Scaling registers
+     - ``u_combiner.product_*``
+     - Data path
+     - 4
+     - about 70 um
+     - ``clk``
+
+The 56 islands hold 2,200 cells: 1,592 gates, 56 flops and 552 tie cells,
+22,700 um2 in all. That is 2.9% of the placed cells and 1.8% of the cell
+area. A lane band holds 200 spare gates against the 70 cone cells and
+about 55 repair cells that ECO 1 needed there, the register file 150
+against 108, and the sequencer 50 against 23. The share is kept under 3%
+because the islands cost wire length and leakage on every die, while a
+later change in the lanes or the register file can also be made with
+new cells if its base layers have not gone to mask.
+
+The combiner's 12 islands stand between the two posterior SRAMs, whose
+data pins face each other 200 um apart, and the 4 islands of the scaling
+registers, which the LLR format reads, stand beside them. Together they
+hold 592 gates. The LLR format patch of ECO 2, mapped onto the
+data path types alone, needs 136 gates (eco/README.rst), and its wiring
+took 25 spare buffers in the metal-only ECO 2 (run record ECO 2 from
+spares). The islands hold at least twice the patch in every type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Patch
+     - Twice the patch
+     - The 16 islands
+   * - a21oi
+     - 22
+     - 44
+     - 80
+   * - nand3
+     - 21
+     - 42
+     - 48
+   * - nor3
+     - 16
+     - 32
+     - 32
+   * - nor2
+     - 13
+     - 26
+     - 64
+   * - nand2b
+     - 11
+     - 22
+     - 32
+   * - nand2
+     - 10
+     - 20
+     - 64
+   * - o21ai
+     - 10
+     - 20
+     - 32
+   * - a22oi, xnor2, xor2
+     - 6 each
+     - 12 each
+     - 16, 32, 16
+   * - inv, or2, and2, nor2b
+     - 5, 5, 3, 2
+     - 10, 10, 6, 4
+     - 32, 16, 16, 32
+   * - buf_2 and buf_4 for the wiring
+     - 25
+     - 50
+     - 64, and 128 in the other islands
+
+Posterior add reserve
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot use the existing adders' carry-in for the
+rounding. The patch goes between the adders and the SRAMs' data pins, and
+its gates stand at fixed points. A trial wired the mapped patch from the
+combiner's spares on the placed base and timed it at the slow corner. It
+cost the posterior add stage about 3.1 ns on placement estimates, against
+1.807 ns for the all-layer change of release 1.0. Synthesis and layout
+therefore keep 4.5 ns on that stage (``constraints/dewberry_margins.sdc``),
+where the specification asks for at least 1.5 ns. The routed metal-only
+ECO 2 spent 3.25 ns of it (run record ECO 2 from spares).
+
+Spare cell map
+~~~~~~~~~~~~~~
+
+``make spare-maps`` writes the map of each level from its routed database
+with ``flow/spare_map.tcl``: ``runs/spares/base.csv``, ``eco1.csv`` and
+``eco2.csv``. Each row gives the island, the cell's place, its type, its
+instance name and whether it is free, used or a tie cell. A gate counts as
+used once any input leaves its tie net or its output is connected.
 
 Running the flow
 ----------------

@@ -103,10 +103,22 @@ ECO revisions
 The ECO 1 revision (beam exclusion) is made on the routed base layout, and
 the ECO 2 revision (LLR format) on the routed ECO 1 layout. ``make eco1``
 and ``make eco2`` build them into ``build/eco1/`` and ``build/eco2/``. Each
-keeps the placement and clock tree of its start: no start cell moves, and
-new cells take free sites only. The outline, keep-out, pins, supply
+keeps the placement and clock tree of its start: no start cell moves. ECO 1
+puts its new cells into free sites, so it changes every mask. ECO 2 is
+wired from the spare cells that the base holds and changes only the metal
+and via masks from Metal1 to Via3. Its cells, their places, the base layers
+and Metal5 and above are those of ECO 1, so ECO 2 can follow ECO 1 after
+ECO 1's base layers have gone to mask. The outline, keep-out, pins, supply
 stripes and port budgets are those of the base, so a chip that takes the
 base takes either revision in the same place.
+
+The base holds 2,200 spare cells in 56 islands (specification, section
+Spare cells). ``runs/spares/base.csv``, ``eco1.csv`` and ``eco2.csv`` map
+them for each level, with each cell's island, place, type, instance name
+and whether it is free or used, and ``make spare-maps`` writes them again
+from the routed databases. ECO 1 leaves every spare free and in place. ECO
+2 uses 136 spare gates for its logic and 19 spare buffers for its wiring.
+A later change can take the free spares of the map.
 
 What changes at the ports is given in the interface page, section ECO
 revisions. ECO 1 makes ``BEAM_THRESHOLD`` at ``0x10`` a read-write field

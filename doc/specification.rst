@@ -68,7 +68,10 @@ Size as built
 At ``LANES = 4`` the design synthesizes to about 59,500 cells (59,511 at
 the RTL freeze) and 14 SRAM macros, and the routed layout holds about
 73,400 cells once scan, the clock trees, hold buffers and repair are added
-(73,440 on the signed-off base). The plan estimated 31,000 placed cells.
+(73,440 on the signed-off base of release 1.0). The plan estimated 31,000
+placed cells, and 73,400 is the planned size as corrected at RTL freeze.
+From release 1.1 the base also holds 2,200 spare cells (section Spare
+cells).
 The size check of sign-off takes twice that estimate, 62,000 cells, as the
 planned size and allows a synthesized netlist of up to 1.5 times it
 (93,000 cells, buffers and ties aside).
@@ -799,9 +802,25 @@ Every multiplier is split over two stages so that each stage meets 7.25 ns
 at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5%
 on-chip variation and 0.22 ns of uncertainty. Two stages must keep room for
 the planned changes: the lane's weight stage keeps at least 0.8 ns of setup
-slack, and the posterior add stage at least 1.5 ns. The SRAMs' clock to
-output time is about 5.2 ns at the slow corner, so every read data pin goes
-straight to a capture register beside the macro, with no logic between them.
+slack, and the posterior add stage at least 1.5 ns. The base keeps 4.5 ns
+on the posterior add stage, because the LLR format change made in metal
+alone from spare cells costs about 3.3 ns there (floorplan page, section
+Spare cells). The SRAMs' clock to output time is about 5.2 ns at the slow
+corner, so every read data pin goes straight to a capture register beside
+the macro, with no logic between them.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base holds 2,200 spare cells in 56 islands, 2.9% of
+the placed cells: 8 islands in each lane band, 6 at the register file, 2 at
+the sequencer, and 16 in the combiner between the posterior SRAMs and beside
+the scaling registers. Each island holds one spare flop on its region's
+clock, single-strength gates of the types that the ECOs of release 1.0
+used, two strengths of buffer, and the tie cells that hold every spare
+input low. The combiner's islands hold twice the LLR format patch in every
+cell type. The floorplan page, section Spare cells, derives the mixes and
+the pitch, and ``runs/spares/`` holds the map of each level's spares.
 
 Sequencer
 ---------

@@ -68,6 +68,29 @@ commands below repeat each case.
        netlist, which it does not implement
      - ``eco_patch: check: 22962 endpoints, 52 missing, 0 extra, 713
        differ``, exit 1
+   * - ECO sweep of dead gates (``flow/eco_steps.tcl``)
+     - the ECO 1 stage on base 1.1 with the output of
+       ``spare_lane00_nand2_1_0`` put among the nets that lost their loads
+       (``make eco1-sweep-fails``)
+     - ``the sweep reached spare cell spare_lane00_nand2_1_0, which must
+       stay in place unconnected``, the stage stops
+   * - Frozen table (``scripts/frozen_table.py``)
+     - a change list that removes ``spare_lane00_nand2_1_0``
+     - ``frozen: spare cells changed by the stage:
+       spare_lane00_nand2_1_0``, exit 1
+   * - Splice of the ECO 2 route (``scripts/def_hold.py splice``)
+     - a routed copy in which ten changed nets, the outputs of the
+       bypassed hold delay cells with one pin left each, had no wires
+     - ``def_hold: changed nets left unrouted: net16670 ...``, exit 1.
+       Nets with fewer than two pins were then allowed to stay unrouted
+   * - LLR patch cases (``make eco2-patch-cases-fails``)
+     - the mapped patch with the gate that drives ``post_i[1]`` turned
+       from NOR into NAND
+     - 12,465 mismatches, exit 1. ``make ci`` repeats it on every landing
+   * - LLR patch proof (``make eco2-equiv-patch-fails``)
+     - the ECO 1 netlist with the patch and the same changed gate
+     - the equivalence job names ``A_DIN[1]`` of both SRAMs and ends
+       without an answer (exit 2) after 608 s, which fails the step
 
 To repeat the margin case:
 

@@ -1,32 +1,32 @@
 name,figure,value
 dewberry,bench_pass_cycles,1088
-dewberry,cell_area_um2,1.20577e+06
+dewberry,cell_area_um2,1.2318e+06
 dewberry,core_area_um2,4.37658e+06
 dewberry,die_area_um2,4.55479e+06
 dewberry,excepted_endpoints,32
 dewberry,exceptions,10
-dewberry,hold_slack_ns,0.025971
+dewberry,hold_slack_ns,0.035492
 dewberry,max_delays_ns,21.75
 dewberry,period_ns,7.25
-dewberry,power_mw,112.234
-dewberry,setup_slack_ns,0.39517
-dewberry,synth_cells,59542
+dewberry,power_mw,111.915
+dewberry,setup_slack_ns,0.041933
+dewberry,synth_cells,59558
 dewberry,timed_endpoints,41166
-dewberry,wire_length_um,3.90243e+06
+dewberry,wire_length_um,3.84114e+06
 dewberry_eco1,bench_pass_cycles,1088
-dewberry_eco1,cell_area_um2,1.21187e+06
+dewberry_eco1,cell_area_um2,1.23693e+06
 dewberry_eco1,core_area_um2,4.37658e+06
 dewberry_eco1,die_area_um2,4.55479e+06
 dewberry_eco1,excepted_endpoints,32
 dewberry_eco1,exceptions,10
-dewberry_eco1,hold_slack_ns,0.032907
+dewberry_eco1,hold_slack_ns,0.035559
 dewberry_eco1,max_delays_ns,21.75
 dewberry_eco1,period_ns,7.25
-dewberry_eco1,power_mw,112.597
-dewberry_eco1,setup_slack_ns,0.179518
-dewberry_eco1,synth_cells,59424
+dewberry_eco1,power_mw,112.267
+dewberry_eco1,setup_slack_ns,0.016389
+dewberry_eco1,synth_cells,59553
 dewberry_eco1,timed_endpoints,41674
-dewberry_eco1,wire_length_um,4.01231e+06
+dewberry_eco1,wire_length_um,3.95946e+06
 dewberry_eco2,bench_pass_cycles,1088
 dewberry_eco2,cell_area_um2,1.21533e+06
 dewberry_eco2,core_area_um2,4.37658e+06
