@@ -70,10 +70,10 @@ sign-off run 17 minutes.
      - 0.276
    * - Insertion gap, slow, typical, fast (ns)
      - 0.051, 0.080, 0.067
-     - 0.062, 0.080, 0.067
-   * - ``clk`` spread, typical and fast (ns)
+     - 0.062, 0.071, 0.055
+   * - ``clk`` and ``axil_clk`` spread, typical and fast (ns)
      - not recorded
-     - 0.458 and 0.395
+     - 0.328 and 0.173, 0.250 and 0.118
    * - Hold cells in the final netlist
      - 2,030
      - 1,896

@@ -29,3 +29,7 @@ equiv-3,2026-12-26,aaf0874,equivalence,,,,,,,routed netlists against their RTL i
 release-3,2026-12-26,04f615d,sign-off,0.395,0.000,0.026,0,0,1205770,make signoff from a fresh clone with an empty home folder in 73 minutes: base ECO 1 and ECO 2 each SIGNOFF PASS with record equal and every own check passed including the two-step equivalence of each routed netlist with its RTL; routed netlists identical to the working build; base figures shown
 drc-extra-4,2026-12-26,43c0d85,sign-off,0.180,0.000,0.033,0,0,,kit's extra DRC rules on the ECO 1 GDS: the same decks as the ECO 2 run and no violation in 3723 s; 516 NW.b1 markers inside the SRAMs as in the other runs
 equiv-4,2026-12-26,43c0d85,equivalence,,,,,,,single job from the RTL straight to the routed ECO netlists without hints in 7200 s (8 threads on ECO 1, 4 on ECO 2): the same 3 undecided points each as at 5400 s; no difference
+spares-1,2026-12-26,ad40114,trial,,,,,,,LLR format patch wired from the combiner's spares on the placed and routed base in nine trials: posterior add stage from 1.818 to -4.455 ns at first; 1.501 ns on a routed start with 4.5 ns kept
+route-7,2026-12-26,057ae55,sign-off,0.042,0.000,0.035,0,0,1231803,base 1.1 with 2200 spare cells in 56 islands; leaf clusters of 6; 4.5 ns kept on the posterior add stage; hold repair 0.05 ns; capacitance and slew repaired with 15% at global route; SIGNOFF PASS with --record
+eco-3,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,1236931,ECO 1 on base 1.1: 592 cells added 247 removed 0 moved; 27 isolation buffers; worst unchanged path lost 23 ps on the stage's extraction; axil_clk spread 0.276 to 0.299 ns; SIGNOFF PASS with --record
+eco-4,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,1236931,ECO 2 as a metal-only change: 136 patch gates and 20 buffers from spares; no cell added moved or resized; 342 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; posterior add 1.267 ns; SIGNOFF PASS with --record

@@ -1,7 +1,7 @@
 # Dewberry-MRC sign-off configuration of the cumulative ECO revision with the
 # kit's extra DRC rules: it differs from the ECO 2 configuration only in
 # [decks] extra_rules
-include = ["signoff/dewberry.limits.toml", "signoff/dewberry_eco2.frozen.toml"]
+include = ["signoff/dewberry.limits.toml"]
 design = "build/eco2/src/design.json"
 patience = 3
 
@@ -9,7 +9,7 @@ patience = 3
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/eco2/synth/dewberry.v"
+synth = "build/eco2/llr_patch/patched.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
@@ -66,10 +66,22 @@ workload = "test=workload"
 [decks]
 extra_rules = true
 
-# The frozen table, with the cells that the change removed, moved or
-# resized and its new registers, is generated into dewberry_eco2.frozen.toml
-# by make eco2-frozen
+# ECO 2 changes only the metal and via masks up to Metal5: every cell,
+# place and base layer, the clock tree and the top metals stay as in ECO 1
+[frozen]
+start = "build/eco1/final.def"
+keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 is wired from spare cells on the routed ECO 1 database as a metal-only change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 400
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
