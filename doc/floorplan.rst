@@ -504,8 +504,8 @@ data pins face each other 200 um apart, and the 4 islands of the scaling
 registers, which the LLR format reads, stand beside them. Together they
 hold 592 gates. The LLR format patch of ECO 2, mapped onto the
 data path types alone, needs 136 gates (eco/README.rst), and its wiring
-took 25 spare buffers in the metal-only ECO 2 (run record ECO 2 from
-spares). The islands hold at least twice the patch in every type:
+took 20 spare buffers in the metal-only ECO 2 (run record ECO 4). The
+islands hold at least twice the patch in every type:
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +551,8 @@ spares). The islands hold at least twice the patch in every type:
      - 10, 10, 6, 4
      - 32, 16, 16, 32
    * - buf_2 and buf_4 for the wiring
-     - 25
-     - 50
+     - 20
+     - 40
      - 64, and 128 in the other islands
 
 Posterior add reserve
@@ -566,7 +566,7 @@ cost the posterior add stage about 3.1 ns on placement estimates, against
 1.807 ns for the all-layer change of release 1.0. Synthesis and layout
 therefore keep 4.5 ns on that stage (``constraints/dewberry_margins.sdc``),
 where the specification asks for at least 1.5 ns. The routed metal-only
-ECO 2 spent 3.25 ns of it (run record ECO 2 from spares).
+ECO 2 spent 3.28 ns of it at sign-off (run record ECO 4).
 
 Spare cell map
 ~~~~~~~~~~~~~~

@@ -106,8 +106,8 @@ and ``make eco2`` build them into ``build/eco1/`` and ``build/eco2/``. Each
 keeps the placement and clock tree of its start: no start cell moves. ECO 1
 puts its new cells into free sites, so it changes every mask. ECO 2 is
 wired from the spare cells that the base holds and changes only the metal
-and via masks from Metal1 to Via3. Its cells, their places, the base layers
-and Metal5 and above are those of ECO 1, so ECO 2 can follow ECO 1 after
+and via masks from Metal1 to Metal5. Its cells, their places, the base
+layers and the top metals are those of ECO 1, so ECO 2 can follow ECO 1 after
 ECO 1's base layers have gone to mask. The outline, keep-out, pins, supply
 stripes and port budgets are those of the base, so a chip that takes the
 base takes either revision in the same place.
@@ -117,7 +117,7 @@ Spare cells). ``runs/spares/base.csv``, ``eco1.csv`` and ``eco2.csv`` map
 them for each level, with each cell's island, place, type, instance name
 and whether it is free or used, and ``make spare-maps`` writes them again
 from the routed databases. ECO 1 leaves every spare free and in place. ECO
-2 uses 136 spare gates for its logic and 19 spare buffers for its wiring.
+2 uses 136 spare gates for its logic and 20 spare buffers for its wiring.
 A later change can take the free spares of the map.
 
 What changes at the ports is given in the interface page, section ECO

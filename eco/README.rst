@@ -272,10 +272,12 @@ rebuilt from the ECO 1 netlist as it stands, so run ``make eco1-synth``
 first if ``build/eco1/synth/`` is missing.
 
 The mapping is built for area with every output bounded to 1.5 ns
-(``eco2/llr_patch.sdc``), the lower end of the 1.5 to 2 ns that the
-posterior write path has to spare. Without the bound the patch takes 118
-cells and 20 gate levels, about 4.5 ns at the slow corner. With it, 136
-cells in 11 levels meet 1.5 ns by the estimate of the layout. Before any
+(``eco2/llr_patch.sdc``). Without the bound the patch takes 118 cells and
+20 gate levels, about 4.5 ns at the slow corner. With it, 136 cells in 11
+levels meet 1.5 ns by the estimate of the layout. Wired from the spare
+islands, whose wires that estimate underrates, the patch cost the posterior
+add stage 3.28 ns at sign-off, within the 4.5 ns that base 1.1 keeps
+there (run record ECO 4). Before any
 repair the sign outputs, which drive 18 SRAM pins each, take 1.84 ns, so
 their nets need buffers from the islands.
 
