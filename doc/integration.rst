@@ -138,8 +138,9 @@ and ``SIGNOFF_OUT``, as ``make signoff`` passes them) into
 ``build/eco1/views/`` and ``build/eco2/views/``. The ECO 2 revision is the
 cumulative one, with both changes.
 
-ECO 1 adds 26 flops to the scan chains, and ECO 2 adds none. Shift the
-chains as for the base, with these lengths:
+ECO 1 adds 26 flops to the scan chains, and ECO 2 adds none. The spare
+flops are on no chain. Shift the chains as for the base, with these
+lengths:
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +156,16 @@ chains as for the base, with these lengths:
      - 1,197
    * - 2
      - 1,197
-     - 1,203
+     - 1,205
    * - 3
      - 1,196
-     - 1,199
+     - 1,201
    * - 4
      - 1,196
-     - 1,205
+     - 1,200
    * - 5
      - 1,196
-     - 1,204
+     - 1,205
    * - 6
      - 1,196
      - 1,196

@@ -87,6 +87,10 @@ commands below repeat each case.
      - the mapped patch with the gate that drives ``post_i[1]`` turned
        from NOR into NAND
      - 12,465 mismatches, exit 1. ``make ci`` repeats it on every landing
+   * - ECO 2 second proof step (``make eco2-equiv-routed-fails``)
+     - the routed ECO 2 netlist with the drivers of ``m_axis_tdata[2]`` and
+       ``[3]`` swapped
+     - the job ends without an answer (exit 2), which fails the step
    * - LLR patch proof (``make eco2-equiv-patch-fails``)
      - the ECO 1 netlist with the patch and the same changed gate
      - the equivalence job names ``A_DIN[1]`` of both SRAMs and ends
