@@ -71,7 +71,11 @@ $(ECO2M_BUILD)/final.gds: $(ECO2M_BUILD)/final.gds.key
 	    --map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
 	    --out $@ 2>&1 | tee $(ECO2M_BUILD)/logs/stream.log
 
-eco2: $(ECO2M_BUILD)/final.gds $(ECO2M_BUILD)/scan_chains.txt
+# The level also needs the ECO 2 sources and synthesized netlist, which its
+# sign-off and reset check read, and the ECO 1 netlist with the patch, which
+# its sign-off compares the routed netlist with
+eco2: $(ECO2M_BUILD)/final.gds $(ECO2M_BUILD)/scan_chains.txt build/eco2/src/design.json $(ECO2_NETLIST) \
+	    $(LLR_PATCH_NETLIST)
 eco2-gds: $(ECO2M_BUILD)/final.gds
 
 # Prove the routed netlist in two steps: the patched netlist against the
