@@ -18,8 +18,8 @@ $(ECO2M_BUILD)/spare_patch.tcl: $(LLR_PATCH_MAPPED) $(LLR_PATCH_TAPS) scripts/sp
 	python3 scripts/spare_patch.py --mapped $(LLR_PATCH_MAPPED) --taps $(LLR_PATCH_TAPS) --out $@
 
 $(ECO2M_BUILD)/eco.key: $(ECO2M_START)/final.odb $(ECO2M_BUILD)/spare_patch.tcl flow/eco_spares.tcl \
-	    flow/eco_spares_route.tcl flow/eco_spares_finish.tcl flow/eco_settings.tcl scripts/def_hold.py $(FLOW_COMMON) \
-	    constraints/dewberry_margins_eco2.sdc $(SDC) $(SHIFT_SDC) FORCE
+	    flow/eco_spares_route.tcl flow/eco_spares_finish.tcl flow/eco_settings.tcl scripts/def_hold.py flow/setup.tcl \
+	    flow/settings.tcl constraints/dewberry_margins_eco2.sdc constraints/dewberry_func.sdc constraints/dewberry_shift.sdc FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
