@@ -64,6 +64,11 @@ wiring. All ran on 2026-12-26 between commits ``dea1d33`` and ``899e301``.
      - patch under a 1.5 ns bound from every input (136 gates), as 8
      - 4.754
      - 1.501
+   * - ECO 4
+     - route-7 and its ECO 1 (release 1.1)
+     - as 9, both posterior SRAMs fed, full taps buffered
+     - 4.570 (4.543 at sign-off)
+     - 1.499 (1.267 at sign-off)
 
 Trial 1 showed two causes. The area mapping built the rounding as a chain
 of 21 gates from the product registers, and the assignment spread the
