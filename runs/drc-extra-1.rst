@@ -108,6 +108,23 @@ marker in the block's own layout. The standard deck's wells report holds
 516 NW.b1 markers too, in the sign-off runs of all three levels and in the
 base's release run.
 
+Release 1.1
+-----------
+
+The extra rules ran once on the cumulative GDS of release 1.1, ECO 2 made
+from spare cells as a metal-only change (commit ``ad40114``), from
+``signoff/dewberry_eco2_extra_drc.toml``, on 2026-12-26:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2414 s
+
+The deck ran the same 862 rules and found no marker in the block's own
+layout, in 40 minutes beside other runs. Its wells report holds the same
+516 NW.b1 markers, inside the SRAMs. The GDS of the base and of ECO 1 of
+release 1.1 were not run with the extra rules; the standard deck passed on
+both.
+
 Not checked
 -----------
 
