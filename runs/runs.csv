@@ -34,3 +34,4 @@ route-7,2026-12-26,057ae55,sign-off,0.042,0.000,0.035,0,0,1231803,base 1.1 with 
 eco-3,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,1236931,ECO 1 on base 1.1: 592 cells added 247 removed 0 moved; 27 isolation buffers; worst unchanged path lost 23 ps on the stage's extraction; axil_clk spread 0.276 to 0.299 ns; SIGNOFF PASS with --record
 eco-4,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,1236931,ECO 2 as a metal-only change: 136 patch gates and 20 buffers from spares; no cell added moved or resized; 342 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; posterior add 1.267 ns; SIGNOFF PASS with --record
 drc-extra-5,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,,kit's extra DRC rules on the cumulative GDS of release 1.1 (metal-only ECO 2): 862 rules and no marker in 2414 s; 516 NW.b1 markers inside the SRAMs as before
+release-4,2026-12-26,346e12f,sign-off,0.042,0.000,0.035,0,0,1231803,make signoff from a fresh clone of 94c271b in 57 minutes: base and ECO 1 SIGNOFF PASS with records compared and every own check and view passed; ECO 2 failed on missing sources and passed after the fix of its make prerequisites (make signoff-eco2 in the same clone); routed layouts identical to the working build
