@@ -98,8 +98,8 @@ the metal-only stage itself does not need. The whole run took 57 minutes.
 
 After that fix (commit ``346e12f``, pulled into the clone), ``make
 signoff-eco2`` in the same clone gave SIGNOFF PASS for ECO 2 with the record
-compared, and every own check and the views passed (exit 0 after 2,653 s). It built the ECO 2
-stage twice: its key named the layout settings and constraints through
+compared, and every own check and the views passed (exit 0 after
+2,653 s). It built the ECO 2 stage twice: its key named the layout settings and constraints through
 variables that the top-level make had not yet set but its sub-makes had,
 so the key differed between them (fixed in commit ``7d7a8e2``). Both
 builds gave the same routed DEF as the working build.
