@@ -114,6 +114,23 @@ The lock check is not applicable in a clone outside the project folder.
 The clone's routed netlists and DEFs of all three levels are identical to
 those of the working build, whose record runs gave the figures above.
 
-Not run: the release bars (``--release``), which release 1.0 passed and
-which differ from the record runs only in the record comparison; the kit's
-extra DRC rules on the base and ECO 1 of release 1.1.
+Release bars
+------------
+
+The release bars (``--release``) ran on the working build after the
+fresh-clone run, with ``runs/signoff.csv`` of commit ``1fd92f2``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dewberry: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dewberry_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO 2 run beside them was stopped by the machine's memory limit after
+its gate simulation, with every check until then passed, and was started
+again alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS dewberry_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run: the kit's extra DRC rules on the base and ECO 1 of release 1.1.

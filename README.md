@@ -72,7 +72,8 @@ committed files:
 | ECO 2 | the LLR format, wired from spare cells on the routed ECO 1, metal and via masks up to Metal5 only, so the cumulative revision | `signoff/dewberry_eco2.toml` |
 
 Release 1.1 is declared at the commit that holds this README. Each level
-gives SIGNOFF PASS in its record run (`--record`), and passes every own
+gives SIGNOFF PASS in its record run (`--record`) and with the release bars
+(`--release`), and passes every own
 check: floorplan with the GDS layer check, scan shift through all 8
 chains, four-state reset, clock report, stage margins, the two-step
 equivalence, and the top-level check of the views. `make signoff` on a
