@@ -47,6 +47,15 @@ set_clock_gating -off
 # Keep module paths in cell names, so that layout finds each unit by prefix
 set_keep_hierarchy -all -across
 
+# Build each lane data path unit once, within its own ports, so that an ECO's
+# re-synthesis can rebuild an unchanged unit cell for cell at the times that
+# the start's build gave its ports. The lane level itself is flattened into
+# the top (a kept lane is one module for all four lanes, named by a hash of
+# its text), so that the units' places stay u_laneN.u_* whatever an ECO
+# changes in the lane.
+set_keep_hierarchy -ports dwb_weight dwb_correlator dwb_rotator dwb_estimate_update
+set_keep_hierarchy -as_named {u_lane0.u_correlator/c u_lane1.u_correlator/c u_lane2.u_correlator/c u_lane3.u_correlator/c}
+
 # Read the design and the functional constraints
 read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff $sdc
@@ -59,9 +68,28 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
-# Build
+# Build. A revision made as an ECO follows its start's build (SYNTH_START,
+# that build's folder): the same operator choices, and the same times at the
+# ports of the units built once, so that what its text leaves unchanged comes
+# out as the start's cells and the patch holds only what the revision changes.
+set follow {}
+if {[info exists ::env(SYNTH_START)] && $::env(SYNTH_START) ne ""} {
+    foreach {option name} {-like choices.txt -borders borders.txt} {
+        set file $::env(SYNTH_START)/$name
+        if {![file exists $file]} {
+            error "no $name in the start's build $::env(SYNTH_START)"
+        }
+        lappend follow $option $file
+    }
+    puts "synth: following the build in $::env(SYNTH_START)"
+}
 puts "synth: mapping"
-synthesize -effort high -stages $out/stages
+synthesize -effort high -stages $out/stages {*}$follow
+
+# How the operators were built and the times at the units' ports, for the
+# builds of later revisions
+report_choices > $out/choices.txt
+report_borders > $out/borders.txt
 
 # Write the netlist and register record
 write_netlist -flat -paths $out/$top.v

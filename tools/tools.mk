@@ -14,11 +14,17 @@ SYNTH_THREADS ?= 4
 SYNTH_SDC ?= constraints/dewberry_func.sdc
 SYNTH_MARGINS ?= $(wildcard constraints/dewberry_margins.sdc)
 
-$(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_MARGINS) constraints/dewberry_ports.tcl tools/synth.tcl $(wildcard design.json)
+# SYNTH_START names the synthesis folder of an ECO's start, whose choices
+# and borders the build follows (gatesyn's synthesize -like and -borders);
+# each build writes its own.
+SYNTH_START ?=
+
+$(BUILD)/synth/dewberry.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_MARGINS) constraints/dewberry_ports.tcl tools/synth.tcl \
+	    $(wildcard design.json) $(if $(SYNTH_START),$(SYNTH_START)/dewberry.v)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	set -o pipefail; RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_MARGINS="$(SYNTH_MARGINS)" SYNTH_DIR=$(@D) \
-	    SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+	    SYNTH_START=$(SYNTH_START) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(BUILD)/stitched.v
