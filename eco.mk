@@ -23,11 +23,18 @@ build/$(1)/src/design.json: build/$(1)/src.key
 
 $(1)-src: build/$(1)/src/design.json
 
-# Synthesize the revision's RTL with the base's script and constraints
+# Synthesize the revision's RTL with the base's script and constraints,
+# following its start's synthesis
 $(1)-synth: build/$(1)/src/design.json
 	$$(MAKE) BUILD=build/$(1) RTL_FILES="$$$$(python3 scripts/eco_sources.py --files build/$(1)/src/design.json)" \
-	    build/$(1)/synth/dewberry.v
+	    SYNTH_START=$$($(1)_START) build/$(1)/synth/dewberry.v
 endef
+
+# The start of each revision's synthesis: ECO 1 follows the base's, ECO 2
+# ECO 1's. Without this, the re-synthesis builds unchanged multipliers anew,
+# and the patch copies them (run record ECO 6).
+eco1_START = build/dewberry/synth
+eco2_START = build/eco1/synth
 
 $(eval $(call eco_sources,eco1,))
 $(eval $(call eco_sources,eco2,eco1))

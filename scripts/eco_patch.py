@@ -167,6 +167,16 @@ class Netlist:
                     self.loads[net].append((name, pin))
         log(f"{path}: {len(self.cells)} cells, {len(self.drivers)} driven nets")
 
+    def rename(self, cell, name):
+        """Give a cell another instance name."""
+        master, pins = self.cells.pop(cell)
+        self.cells[name] = (master, pins)
+        for net in pins.values():
+            if self.drivers.get(net, (None,))[0] == cell:
+                self.drivers[net] = (name, self.drivers[net][1])
+            if net in self.loads:
+                self.loads[net] = [(name if load == cell else load, pin) for load, pin in self.loads[net]]
+
     def master(self, cell):
         return self.cells[cell][0]
 
@@ -365,6 +375,39 @@ class Miter:
         return dict(zip(outputs, literals))
 
 
+def register_tag_free(name):
+    """A register's name without the tag of its inferred kind ($_DFF_P_, $_SDFF_PP0_ ...)."""
+    return re.sub(r"\$_[A-Za-z0-9_]*$", "", name)
+
+
+def register_function(master):
+    """A register cell's kind without its scan input and drive strength."""
+    return re.sub(r"_\d+$", "", master.replace("sg13g2_s", "sg13g2_", 1))
+
+
+def match_register_names(reference, netlist):
+    """Rename the registers of a netlist that differ from the reference's only in their tag.
+
+    A register whose load logic changes may be inferred as another kind, which
+    changes the tag that synthesis appends to its name, while the RTL register,
+    its cell and its place in the layout stay. Each such register takes the
+    reference's name, so that it is compared and patched as the same register.
+    """
+    ours = {name for name in netlist.cells if netlist.kind(name) == "register"}
+    theirs = {name for name in reference.cells if reference.kind(name) == "register"}
+    by_key = collections.defaultdict(list)
+    for name in theirs - ours:
+        by_key[register_tag_free(name)].append(name)
+    renamed = 0
+    for name in sorted(ours - theirs):
+        found = by_key.get(register_tag_free(name), [])
+        if len(found) == 1 and register_function(reference.master(found[0])) == register_function(netlist.master(name)):
+            netlist.rename(name, found.pop())
+            renamed += 1
+    log(f"{renamed} registers of {netlist.path} take the name of {reference.path}, as they differ only in the tag")
+    return renamed
+
+
 def endpoints(netlist, directions):
     """Every pin whose fan-in cone a change can alter, keyed by cell and pin."""
     result = {}
@@ -412,6 +455,7 @@ def check(args, directions):
     """Compare every endpoint of a routed netlist with the new netlist; returns the count that differ."""
     new = Netlist(args.new_synth, directions)
     routed = Netlist(args.check, directions)
+    match_register_names(routed, new)
     miter = Miter(read_functions(args.liberty))
     # The scan outputs are tied low in the RTL and gated by scan_mode after layout.
     new_ends = {key: net for key, net in endpoints(new, directions).items()
@@ -463,6 +507,7 @@ def main():
     old = Netlist(args.start_synth, directions)
     new = Netlist(args.new_synth, directions)
     layout = Netlist(args.start_netlist, directions)
+    match_register_names(old, new)
 
     # Sweep the three netlists together
     # Every net of the new netlist and of the layout is watched, and the
