@@ -16,8 +16,11 @@ proc pin_arrival {pin min_max} {
     return [sta::time_sta_ui [$path arrival]]
 }
 
-# Collect the arrival at every clock pin of a register or macro
+# Collect the arrival at every clock pin of a register or macro, and list
+# each pin's arrivals for comparisons between layouts
 set out [open $report w]
+set arrivals [open [file rootname $report].arrivals.tsv w]
+puts $arrivals "clock\tpin\tearly_ns\tlate_ns"
 puts $out "corner $corner"
 set means {}
 set failed 0
@@ -36,6 +39,7 @@ foreach clock {clk axil_clk} {
         set low [expr {min($low, $early)}]
         set high [expr {max($high, $arrival)}]
         set sum [expr {$sum + $arrival}]
+        puts $arrivals [format "%s\t%s\t%.4f\t%.4f" $clock [get_full_name $pin] $early $arrival]
     }
     set mean [expr {$sum / [llength $pins]}]
     dict set means $clock $mean
@@ -56,6 +60,7 @@ if {$gap > $latency_gap_limit} {
     set failed 1
 }
 close $out
+close $arrivals
 puts [exec cat $report]
 if {$failed} {
     puts "clock: FAIL at $corner"
