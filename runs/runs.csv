@@ -41,3 +41,5 @@ eco-5,2026-12-26,ad40114,trial,-0.070,,0.036,0,0,,ECO 1 on base 1.1 with every u
 eco-6,2026-12-26,742fda2,sign-off,-4.330,,,0,0,,ECO 1 on base 2.0: the re-synthesis rebuilt the lanes' weight multipliers and the sweep could not prove them equal; 9700 cells copied and 13959 nets routed again; sign-off slack and electrical fail; record run stopped; not closed
 release-5,2026-12-26,c54e23e,sign-off,0.133,0.000,0.044,0,0,1302407,make signoff-base from a fresh clone with an empty home folder in 27 minutes: SIGNOFF PASS with the record compared and every own check and the views passed; routed DEF identical to the working build; ECO levels not run
 drc-extra-6,2026-12-26,c54e23e,sign-off,0.133,0.000,0.044,0,0,,kit's extra DRC rules on the base 2.0 GDS: no marker in 3280 s
+route-9,2026-12-26,e89a818,sign-off,0.115,0.000,0.032,0,0,1309024,base 2.0 rebuilt with the lane data path units built once and the lanes flattened in synthesis so that ECO re-synthesis follows it; power 88.5 mW; clk spread 0.594 ns; SIGNOFF PASS with --record
+eco-7,2026-12-26,d08bbdb,sign-off,0.115,0.000,0.035,0,0,1314244,ECO 1 on route-9 with the re-synthesis following the base: 765 changed endpoints 26 new registers 380 cells copied; 551 added 223 removed 0 moved; five worst unchanged paths kept within 1 ps; power 88.9 mW; SIGNOFF PASS with --record
