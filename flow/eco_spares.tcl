@@ -552,10 +552,58 @@ foreach net $drivers {
         rewire $load $branch
     }
 }
+# Drive loads that a spare gate cannot through spare buffers
+# A patch output takes over the loads of a start net that a stronger cell
+# drove. Where a load's slew passes its limit by the placement estimate,
+# the free spare buffer nearest the gate takes over all the net's loads.
+# An SRAM data pin allows less slew than the cells, so a weak gate that
+# drives such pins beside buffers misses there first.
+estimate_parasitics -placement
+report_check_types -max_slew -violators > $reports/eco_wired_slew.txt
+set slow_nets {}
+set in_slew 0
+foreach line [split [read [set slew_file [open $reports/eco_wired_slew.txt]]] \n] {
+    if {[string match "max slew*" $line]} {
+        set in_slew 1
+        continue
+    }
+    if {$in_slew && [regexp {^max } $line]} {
+        set in_slew 0
+    }
+    if {!$in_slew || ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} continue
+    set sta_net [get_nets -of_objects [get_pins $pin_name]]
+    set net [$block findNet [get_full_name $sta_net]]
+    if {$net eq "NULL"} {
+        error "no net at $pin_name, which misses its slew limit"
+    }
+    if {[lsearch -exact [dict values $patch_nets] $net] < 0} continue
+    if {[lsearch -exact $slow_nets $net] < 0} {
+        lappend slow_nets $net
+    }
+}
+close $slew_file
+set slew_buffers {}
+foreach net $slow_nets {
+    set driver [net_driver $net]
+    lassign [center [$driver getInst]] dx dy
+    set loads [net_loads $net]
+    set buffer [take_buffer $dx $dy $reach]
+    lappend used_spares $buffer
+    lappend slew_buffers $buffer
+    $buffer setDoNotTouch 0
+    set branch [odb::dbNet_create $block [$net getName]_drive]
+    dict set patch_nets [$branch getName] $branch
+    rewire [$buffer findITerm A] $net
+    rewire [$buffer findITerm X] $branch
+    foreach load $loads {
+        rewire $load $branch
+    }
+    puts "flow: [$net getName] drives [llength $loads] loads through [$buffer getName], as a load missed its slew limit"
+}
 foreach inst $used_spares {
     $inst setDoNotTouch 1
 }
-puts "flow: [llength $patch_gates] patch gates, [llength $split_buffers] split buffers and [llength $long_buffers] buffers on long wires, from spare cells"
+puts "flow: [llength $patch_gates] patch gates, [llength $split_buffers] split buffers, [llength $long_buffers] buffers on long wires and [llength $slew_buffers] for slew, from spare cells"
 
 # Report the spares used by type and island
 set use [open $reports/eco_spares_used.txt w]
