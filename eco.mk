@@ -25,7 +25,7 @@ $(1)-src: build/$(1)/src/design.json
 
 # Synthesize the revision's RTL with the base's script and constraints,
 # following its start's synthesis
-$(1)-synth: build/$(1)/src/design.json
+$(1)-synth: build/$(1)/src/design.json $$($(1)_START)/dewberry.v
 	$$(MAKE) BUILD=build/$(1) RTL_FILES="$$$$(python3 scripts/eco_sources.py --files build/$(1)/src/design.json)" \
 	    SYNTH_START=$$($(1)_START) build/$(1)/synth/dewberry.v
 endef
