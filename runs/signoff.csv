@@ -28,16 +28,16 @@ dewberry_eco1,synth_cells,65804
 dewberry_eco1,timed_endpoints,43336
 dewberry_eco1,wire_length_um,4.4563e+06
 dewberry_eco2,bench_pass_cycles,1088
-dewberry_eco2,cell_area_um2,1.23693e+06
+dewberry_eco2,cell_area_um2,1.31424e+06
 dewberry_eco2,core_area_um2,4.37658e+06
 dewberry_eco2,die_area_um2,4.55479e+06
 dewberry_eco2,excepted_endpoints,32
 dewberry_eco2,exceptions,10
-dewberry_eco2,hold_slack_ns,0.035559
+dewberry_eco2,hold_slack_ns,0.035456
 dewberry_eco2,max_delays_ns,21.75
 dewberry_eco2,period_ns,7.25
-dewberry_eco2,power_mw,112.327
-dewberry_eco2,setup_slack_ns,0.016389
-dewberry_eco2,synth_cells,59689
-dewberry_eco2,timed_endpoints,41674
-dewberry_eco2,wire_length_um,3.97399e+06
+dewberry_eco2,power_mw,88.9351
+dewberry_eco2,setup_slack_ns,0.076835
+dewberry_eco2,synth_cells,65940
+dewberry_eco2,timed_endpoints,43336
+dewberry_eco2,wire_length_um,4.46823e+06
