@@ -482,7 +482,8 @@ Release 2.0 recovers power in a new base and makes both ECOs again on it.
 Its RTL changes come from the power analysis of base 1.1 (run record
 Power 1), whose report line is quoted in each row (rows 42 to 47). Rows
 48 to 53 are the cases of the release 2.0 plan, worked through before the
-layout, and rows 54 to 57 are faults found while closing base 2.0.
+layout, rows 54 to 57 are faults found while closing base 2.0, and rows
+58 to 61 faults found while making the ECOs on it.
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +554,8 @@ layout, and rows 54 to 57 are faults found while closing base 2.0.
      - High
      - Every gate is instantiated in the RTL through ``dwb_clock_gate``,
        and synthesis's own clock gating stays off.
-     - ECO 1 stage on base 2.0 (run record ECO 6: it stopped on no gate);
-       that ECO is not closed
+     - ECO 1 stage on base 2.0 (run records ECO 6 and ECO 7: it stopped on
+       no gate; ECO 1 signed off on route-9)
    * - 49
      - A mutant that sticks a power-only enable at 1 changes no output,
        so no test can catch it, and it counts against the mutant bars.
@@ -591,15 +592,16 @@ layout, and rows 54 to 57 are faults found while closing base 2.0.
        branch.
      - Open: two trials on base 1.1 held the wires but lost 86 to 95 ps
        of setup to new neighbours of the held clock wires (run record
-       ECO 5)
+       ECO 5). ECO 1 on route-9 does not hold them: 25 clock nets with
+       the same sinks were rewired, and the five worst unchanged paths
+       kept their slack within 1 ps (run record ECO 7)
    * - 53
      - The clock tree is frozen at ECO 1, so its new flops can take no new
        clock gate.
      - Medium
      - The new flops load through an enable multiplexer and join existing
        leaves of their own region that clock no lockup latch.
-     - ECO 1 stage on base 2.0 (run record ECO 6, leaf of each new flop);
-       that ECO is not closed
+     - ECO 1 on route-9 (run record ECO 7, leaf of each new flop)
    * - 54
      - The placer gives a gated clock net little pull: 56 of 99 gates
        stood more than 50 um from the registers they drive, up to 550 um,
@@ -633,3 +635,43 @@ layout, and rows 54 to 57 are faults found while closing base 2.0.
      - The shift mode's hold is repaired in the clock stage only. Sign-off
        hold over both modes stayed +0.044 ns.
      - Run record Route 8; sign-off ``slack`` of route-8
+   * - 58
+     - ECO 1's re-synthesis of route-8 built the lanes' weight multipliers
+       in another structure, which the patch's SAT sweep cannot prove
+       equal to the start's: 9,700 cells copied and sign-off setup
+       -4.33 ns. The lane is one module for four lanes, named by a hash
+       of its text, so any change to it moved the places of the units
+       inside and their times were planned anew.
+     - High
+     - Synthesis builds the weight, correlator, rotator and update each
+       once within their own ports, flattens the lane level, and writes
+       its operator choices and the units' border times; an ECO build
+       follows its start's. The base was rebuilt with it (route-9).
+     - Run records Route 9 (trial syntheses) and ECO 7 (765 endpoints,
+       380 cells copied)
+   * - 59
+     - A register whose load gains a zero arm is inferred as another kind,
+       and synthesis renames it by its tag (``$_DFF_P_`` to
+       ``$_SDFF_PP0_``); the patch took 512 held-gain flops as removed and
+       added.
+     - High
+     - ``scripts/eco_patch.py`` gives such a register the start's name
+       where only the tag differs and the cell kind is the same.
+     - Run record ECO 7 (512 renamed, 26 new, none removed; the endpoint
+       compare of the routed ECO 1 netlist finds none differ)
+   * - 60
+     - ECO 2's sign bit of the q half, an ``xnor2_1`` spare, took over a
+       buffered start net with two posterior SRAM data pins, whose slew
+       limit (0.595 ns) is below the cells'; sign-off failed at 1.233 ns.
+     - High
+     - The stage times the wired patch on the placement estimate and gives
+       every load of a patch net that misses a slew limit to the nearest
+       free spare buffer.
+     - Run record ECO 8
+   * - 61
+     - The layout stages key on their inputs' paths as well as their
+       content, so a build folder that was renamed ran its stages again.
+     - Low
+     - Builds are not renamed; the second build gave a byte-equal
+       database and netlist (threads 8 and 4).
+     - Run record Route 9

@@ -71,9 +71,10 @@ the RTL freeze) and 14 SRAM macros, and the routed layout holds about
 (73,440 on the signed-off base of release 1.0). The plan estimated 31,000
 placed cells, and 73,400 is the planned size as corrected at RTL freeze.
 From release 1.1 the base also holds 2,200 spare cells (section Spare
-cells). Release 2.0 synthesizes to 63,812 cells, with the correlators'
-read selects and 73 more clock gates, and its routed layout holds 81,878
-instances.
+cells). Release 2.0 synthesizes to 65,416 cells, with the correlators'
+read selects, 73 more clock gates and the lane data path units built each
+within its own ports (so that an ECO's re-synthesis reproduces the units it
+leaves unchanged), and its routed base holds 82,932 instances.
 The size check of sign-off takes twice that estimate, 62,000 cells, as the
 planned size and allows a synthesized netlist of up to 1.5 times it
 (93,000 cells, buffers and ties aside).
@@ -1108,8 +1109,10 @@ Power
 The workload of the testbench (``+test=workload``, 26,995 ``clk`` cycles)
 sets the power figure, at the typical corner with the sign-off parasitics.
 The base must stay at or below 89.5 mW and each ECO revision at or below
-90 mW. Release 2.0 gives these figures by unit, with the clock tree and hold
-cells shared out to the units whose flops they drive (run record Route 8).
+90 mW. Release 2.0 gives these figures by unit for its base, with the clock
+tree and hold cells shared out to the units whose flops they drive (run
+record Route 9). ECO 1 adds 0.39 mW and ECO 2 a further 0.06 mW (run
+records ECO 7 and ECO 8).
 
 .. list-table::
    :header-rows: 1
@@ -1118,39 +1121,39 @@ cells shared out to the units whose flops they drive (run record Route 8).
      - Flops
      - Power (mW)
    * - Correlators
-     - 3,517
-     - 27.9
+     - 3,549
+     - 30.0
    * - Weights
      - 480
-     - 13.7
+     - 14.2
    * - Rotators
      - 672
-     - 12.7
+     - 12.2
    * - Lanes' own registers
-     - 788
-     - 8.8
+     - 792
+     - 7.9
    * - Updates
      - 228
-     - 5.9
+     - 6.9
    * - Sample buffer
      - 1,014
-     - 4.8
-   * - Estimate stores
-     - 600
-     - 4.8
+     - 4.7
    * - Combiner
      - 450
-     - 3.3
+     - 3.1
+   * - Estimate stores
+     - 604
+     - 2.7
    * - Packer
      - 301
-     - 2.5
+     - 2.3
    * - Estimate holds, egress, sequencer, register file, spare cells and
        others
      - 1,832
-     - 4.4
+     - 4.5
    * - Total (base 2.0)
-     - 9,882
-     - 88.6
+     - 9,922
+     - 88.5
 
 Power grid
 ----------
