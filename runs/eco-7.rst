@@ -165,6 +165,57 @@ No unchanged path lost slack from the moved wires here (table above, and
 sign-off's worst setup path is the base's, at the same +0.115 ns), but the
 requirement to hold the wires is not met: R4 stays open.
 
+R4 trial on route-9 (not adopted)
+---------------------------------
+
+The stage of run record ECO 5 that holds the clock wires (every untouched
+clock net made a special net for the route, its ruled segments ringed by
+obstructions at the rule's spacing, nets in the way of violations given
+up to the next attempt) was applied in a separate worktree and run on the
+same start, patch and netlist, with the same sign-off extraction for its
+timing (``signoff run ... --only slack,electrical`` and the clock report
+on that extraction). It was not committed.
+
+.. code-block:: text
+
+   flow: route attempt 1 with 2968 clock nets held, 1621 obstructions keep their rule's spacing
+   flow: 78 router violations, 40 held clock nets in their way are given up: ...
+   flow: route attempt 2 with 2928 clock nets held, 1370 obstructions keep their rule's spacing
+   flow: 0 router violations
+   flow: 1 router violations, 1 held clock nets in their way are given up: clknet_leaf_318_clk
+   flow: clock nets: 2956 with the start's wiring, 3 grown, 26 changed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 as built
+     - Clock wires held (trial)
+   * - Clock nets with the same sinks and other wiring
+     - 25
+     - 13
+   * - Sign-off setup and hold (``slack`` only) (ns)
+     - +0.115, +0.035
+     - +0.115, +0.038
+   * - ``clk`` and ``axil_clk`` spread, slow (ns)
+     - 0.577, 0.246
+     - 0.596, 0.250
+   * - Mean insertion gap, slow (ns)
+     - 0.092
+     - 0.115
+   * - Shift at the old sinks of the 15 leaves with new flops (ps)
+     - 8 to 65, mean 32
+     - 12 to 124, mean 57
+   * - Median shift over all 9,992 shared clock pins (ps)
+     - 9
+     - 21
+
+Holding the wires costs no setup on route-9, unlike on base 1.1, but it
+keeps 12 of the 25 nets that moved, gives 41 nets up to the router, and
+delays the clock more at the new flops' leaves and across the tree; why
+the arrivals grew more was not analysed. It was not adopted, and R4 as asked (every clock net held but the leaves
+with new flops) is not met by either layout.
+
 Sign-off
 --------
 
