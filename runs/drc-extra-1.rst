@@ -143,4 +143,23 @@ The extra rules ran on the GDS of base 2.0 (route-8) on 2026-12-26, with
    PASS  drc          3 of 3 items passed, 3280 s
 
 No marker in 55 minutes beside other runs. No ECO level of release 2.0 was
-closed, so there is no cumulative GDS of release 2.0 to check.
+closed then, so there was no cumulative GDS of release 2.0 to check.
+
+Release 2.0 cumulative revision
+-------------------------------
+
+The extra rules ran on the GDS of ECO 2 made on route-9's ECO 1 (run record
+ECO 8, commit ``878f0f0``) on 2026-12-26, with ``signoff run
+signoff/dewberry_eco2_extra_drc.toml --only drc`` (build folder
+``drc_extra21_eco2``). A first start stopped when the disk filled; the
+second ran whole:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3433 s
+   gds/wires: 0 shapes of the database are missing from the GDS
+   deck: ran 862 KLayout rules
+
+No marker in 57 minutes beside other runs. The base and ECO 1 GDS of
+release 2.0 (route-9) were not run with the extra rules; the standard deck
+passed on both in their record runs.

@@ -45,3 +45,4 @@ route-9,2026-12-26,e89a818,sign-off,0.115,0.000,0.032,0,0,1309024,base 2.0 rebui
 eco-7,2026-12-26,d08bbdb,sign-off,0.115,0.000,0.035,0,0,1314244,ECO 1 on route-9 with the re-synthesis following the base: 765 changed endpoints 26 new registers 380 cells copied; 551 added 223 removed 0 moved; five worst unchanged paths kept within 1 ps; power 88.9 mW; SIGNOFF PASS with --record
 eco-8,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,ECO 2 metal-only from the spares of route-9's ECO 1: 136 patch gates and 18 spare buffers; a first build at d08bbdb failed slew at two posterior SRAM data pins driven by an xnor2_1 spare and the stage now buffers such nets; 0 cells added moved or resized; power 88.9 mW; SIGNOFF PASS with --record
 eco-7-r4,2026-12-26,aced5fe,trial,0.115,,0.038,0,0,,ECO 1 on route-9 with the clock wires held (run record ECO 5's stage in a separate worktree): 2956 of 2985 clock nets kept their wiring and 41 were given up; sign-off slack +0.115 ns hold +0.038 ns; clk spread 0.596 ns and larger arrival shifts (median 21 ps against 9); not adopted
+drc-extra-7,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 (ECO 2 on route-9's ECO 1): 862 rules and no marker in 3433 s
