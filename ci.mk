@@ -58,10 +58,11 @@ ci-eco-patch-fails:
 	grep "does not apply" $(CI_OUT)/bad_eco/log
 
 # The LLR format patch on spare cell types: its cases against its RTL, and
-# once more on a patch with a changed gate
-# The proof of the ECO 1 netlist with the patch against the ECO 2 RTL
-# (make eco2-equiv-patch) is left out: on the release 2.0 RTL it had not
-# ended after 32 minutes, and a proof that ends without an answer fails.
+# once more on a patch with a changed gate; the proof of the ECO 1 netlist
+# with the patch against the ECO 2 RTL, in two steps through the ECO 2
+# synthesized netlist, and its second step on the patch with a changed gate
 ci-llr-patch: ci-eco1 ci-eco2
 	@echo "ci: cases of the LLR format patch on spare cells"
 	$(MAKE) eco2-patch-cases eco2-patch-cases-fails
+	@echo "ci: proof of the LLR format patch"
+	$(MAKE) eco2-equiv-patch eco2-equiv-patch-fails

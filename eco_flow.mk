@@ -171,26 +171,35 @@ $(LLR_PATCH_NETLIST): $(LLR_PATCH_MAPPED) $(LLR_PATCH_TAPS) scripts/llr_patch.py
 
 eco2-patched-netlist: $(LLR_PATCH_NETLIST)
 
-# Prove the patched netlist against the ECO 2 RTL
-# The job runs without hints. Synthesis did not write this netlist, so the
-# stages of either ECO synthesis end their ladder undecided and the job starts
-# over without them, which took three times as long. The ECO 2 netlist is no
-# input, so -o keeps it from being rebuilt.
-LLR_PATCH_EQUIV = $(MAKE) -f tools/tools.mk equiv -o $(ECO2_NETLIST) BUILD=$(ECO2_BUILD) \
-	RTL_FILES="$(call ECO_RTL,eco2)" EQUIV_STAGES=none
+# Prove the patched netlist against the ECO 2 RTL, in two steps of the
+# equivalence job: the ECO 2 synthesized netlist against the RTL, with its
+# synthesis stages as hints (eco2-equiv-synth), then the patched netlist
+# against that synthesized netlist (eco2-equiv-patch). The ECO 2 synthesis
+# follows ECO 1's, so the two netlists differ only where the patch lies. The
+# single job from the RTL to the patched netlist had no hints that serve and
+# did not end on release 2.0 (12 compare points undecided in 1,800 s). The
+# ECO 2 netlist is read as it stands, so -o keeps it from being rebuilt.
+.PHONY: eco2-equiv-synth
+eco2-equiv-synth: $(ECO2_NETLIST) build/eco2/src/design.json
+	$(MAKE) -f tools/tools.mk equiv -o $(ECO2_NETLIST) BUILD=$(ECO2_BUILD) RTL_FILES="$(call ECO_RTL,eco2)" \
+	    EQUIV_NETLIST=$(ECO2_NETLIST) EQUIV_DIR=$(ECO2_BUILD)/equiv_synth
 
-eco2-equiv-patch: $(LLR_PATCH_NETLIST) build/eco2/src/design.json
+LLR_PATCH_EQUIV = $(MAKE) -f tools/tools.mk equiv-netlists -o $(ECO2_NETLIST) BUILD=$(ECO2_BUILD) \
+	EQUIV_GOLDEN=$(ECO2_NETLIST)
+
+eco2-equiv-patch: eco2-equiv-synth $(LLR_PATCH_NETLIST)
 	$(LLR_PATCH_EQUIV) EQUIV_NETLIST=$(LLR_PATCH_NETLIST) EQUIV_DIR=$(ECO2_BUILD)/equiv_patch
 
-# Show that the proof fails on the patched netlist with one patch gate changed
-# The gate that drives bit 1 of the i half turns from NOR into NAND, which
-# the exact halves of the cases already show.
+# Show that the second step fails on the patched netlist with one patch gate
+# changed. The gate that drives bit 1 of the i half turns from NOR into
+# NAND, which the exact halves of the cases already show.
 LLR_PATCH_SWAP = --master sg13g2_nand2_1 $(addprefix --liberty ,$(ECO_LIBERTY))
 
-eco2-equiv-patch-fails: $(LLR_PATCH_NETLIST) build/eco2/src/design.json
+eco2-equiv-patch-fails: $(LLR_PATCH_NETLIST) $(ECO2_NETLIST)
 	python3 scripts/llr_patch.py swap --netlist $(LLR_PATCH_NETLIST) --driver eco2_patch_net_post_i_1 \
 	    --prefix eco2_spare_patch_ $(LLR_PATCH_SWAP) --out $(LLR_PATCH_DIR)/patched_swapped.v
-	if $(LLR_PATCH_EQUIV) EQUIV_NETLIST=$(LLR_PATCH_DIR)/patched_swapped.v EQUIV_DIR=$(ECO2_BUILD)/equiv_patch_fails; then \
+	if $(LLR_PATCH_EQUIV) EQUIV_NETLIST=$(LLR_PATCH_DIR)/patched_swapped.v EQUIV_DIR=$(ECO2_BUILD)/equiv_patch_fails \
+	    EQUIV_WALL_S=600; then \
 	    echo "check: the proof passed a patched netlist with a changed gate"; exit 1; fi
 	@echo "check: the proof failed on the changed gate, as it must"
 

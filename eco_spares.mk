@@ -78,8 +78,9 @@ eco2: $(ECO2M_BUILD)/final.gds $(ECO2M_BUILD)/scan_chains.txt build/eco2/src/des
 	    $(LLR_PATCH_NETLIST)
 eco2-gds: $(ECO2M_BUILD)/final.gds
 
-# Prove the routed netlist in two steps: the patched netlist against the
-# ECO 2 RTL (eco2-equiv-patch), then the routed netlist against it
+# Prove the routed netlist in three steps: the ECO 2 synthesized netlist
+# against the ECO 2 RTL (eco2-equiv-synth), the patched netlist against that
+# (eco2-equiv-patch), then the routed netlist against the patched one
 eco2-equiv: eco2-equiv-patch eco2-equiv-routed
 
 eco2-equiv-routed: $(ECO2M_BUILD)/final.v $(LLR_PATCH_NETLIST)
