@@ -144,17 +144,30 @@ All passed.
 Equivalence
 -----------
 
-``make eco2-equiv-routed`` proved the routed netlist against the ECO 1
-netlist with the mapped patch (EQUIVALENT, ``scan_en`` held at 0), and
-``make eco2-equiv-routed-fails`` ended without an answer (exit 2) on the
-routed netlist with the drivers of ``m_axis_tdata[2]`` and ``[3]``
-swapped, which fails the step, as it must. Sign-off's ``equiv`` check
-compares the routed netlist with the same patched netlist and passed.
+``make eco2-equiv`` proves the routed netlist against the ECO 2 RTL in three
+steps of the equivalence job, each with the same claim (mode replace,
+registers free, ``scan_en`` held at 0), so that they chain:
 
-The first step, ``make eco2-equiv-patch`` (the ECO 1 netlist with the
-mapped patch against the ECO 2 RTL), still does not end: without hints and
-with 1,800 s it left 12 compare points undecided (``_4227_[8]`` to
-``[15]`` and 4 more, cones of 1,700 to 2,600 gates), the same kind of
-result as on route-8 (run record ECO 6). The patch's cases at gate level
-(``make eco2-patch-cases``, in CI) and sign-off's ``rtl`` check of the
-routed netlist stand in; the item stays open.
+.. code-block:: text
+
+   eco2-equiv-synth   ECO 2 synthesized netlist against the ECO 2 RTL, its stages as hints   proved, 43 s
+   eco2-equiv-patch   ECO 1 netlist with the mapped patch against that synthesized netlist    proved, 5 s
+   eco2-equiv-routed  routed netlist against the patched netlist                             proved
+
+Until this stop the patch step was a single job from the RTL to the patched
+netlist, which took 25 s on release 1.1 and does not end on release 2.0:
+without hints and with 1,800 s it left 12 compare points undecided
+(``_4227_[8]`` to ``[15]`` and 4 more, cones of 1,700 to 2,600 gates), as on
+route-8 (run record ECO 6). The ECO 2 synthesis now follows ECO 1's, so its
+netlist and the patched one differ only where the patch lies, and the
+netlist step ends in seconds. The clone of run record Sign-off 6 ran the
+old single job in ``make signoff-eco2``; see there.
+
+Bad inputs, each run once: ``make eco2-equiv-patch-fails`` turns the patch
+gate that drives bit 1 of the i half from NOR into NAND; the job names
+``A_DIN[1]`` of both posterior SRAMs as differing and ends without a proof
+(exit 2), which fails the step. ``make eco2-equiv-routed-fails`` swaps the
+drivers of ``m_axis_tdata[2]`` and ``[3]`` in the routed netlist; the job
+ends without an answer (exit 2), which fails the step. Sign-off's
+``equiv`` check compares the routed netlist with the patched netlist and
+passed.
