@@ -47,3 +47,4 @@ eco-8,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,ECO 2 metal-only
 eco-7-r4,2026-12-26,aced5fe,trial,0.115,,0.038,0,0,,ECO 1 on route-9 with the clock wires held (run record ECO 5's stage in a separate worktree): 2956 of 2985 clock nets kept their wiring and 41 were given up; sign-off slack +0.115 ns hold +0.038 ns; clk spread 0.596 ns and larger arrival shifts (median 21 ps against 9); not adopted
 drc-extra-7,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 (ECO 2 on route-9's ECO 1): 862 rules and no marker in 3433 s
 release-6,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,make signoff on a fresh clone with an empty home folder: base ECO 1 and ECO 2 rebuilt byte-equal to the working build; every level SIGNOFF PASS with its record compared and every own check and view passed; run in several calls (disk full, memory limit, ECO 2's proof moved to three steps at 24ad503)
+release-7,2026-12-27,e0fcf74,sign-off,0.077,0.000,0.032,0,0,1314244,release bars (--release) on base ECO 1 and ECO 2 of release 2.0 in the working build: SIGNOFF PASS on all three levels

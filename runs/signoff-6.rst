@@ -84,3 +84,16 @@ prerequisite and the ECO 2 proof targets, none of them a layout input).
 
 The lock check was not applicable in the clone, which has no locked folder
 beside it; the working build's record runs compared the lock at each level.
+
+Release bars
+------------
+
+On the working build (the same layouts), ``signoff run ... --release`` ran
+once on each level on 2026-12-26 and 27 (build folders ``release21_base``,
+``release21_eco1`` and ``release21_eco2``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dewberry: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dewberry_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dewberry_eco2: 31 passed; not applicable: rebuilt, levels, faults
