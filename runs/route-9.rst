@@ -149,6 +149,20 @@ other buffers and inverters 9.11, other logic 20.33, SRAMs 2.31, spares
 buffer 4.65, combiner 3.11, estimate stores 2.69, packer 2.32, estimate
 holds 1.22, sequencer 1.25, egress 0.77, register file 0.76.
 
+Record and release runs
+-----------------------
+
+The ``--record`` run on the same files (build folder ``record21_base``)
+gave the same figures and renewed the base rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dewberry: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release bars (``--release``, build folder ``release21_base``) passed
+with the record compared: SIGNOFF PASS, 30 checks.
+
 Not checked
 -----------
 
