@@ -165,6 +165,9 @@ SIGNOFF_CONFIG ?= signoff/dewberry.toml
 SIGNOFF_OUT ?= build/signoff_full
 OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check equiv equiv-routed
 ECO_OWN_CHECKS ?= check-floorplan-final scan-shift-final xcheck clock-report margin-check
+# Checks of one level alone, after its clock report
+eco1_OWN_CHECKS = eco1-clock-held
+eco2_OWN_CHECKS =
 
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 
@@ -198,6 +201,10 @@ signoff-$(1): $(1)
 	for check in $(ECO_OWN_CHECKS); do \
 	    echo "signoff: own check $$$$check of $(1)"; \
 	    $(MAKE) $$$$check $$$$level || status=1; \
+	done; \
+	for check in $($(1)_OWN_CHECKS); do \
+	    echo "signoff: own check $$$$check"; \
+	    $(MAKE) $$$$check || status=1; \
 	done; \
 	echo "signoff: own check $(1)-equiv"; \
 	$(MAKE) $(1)-equiv || status=1; \

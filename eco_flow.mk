@@ -128,6 +128,22 @@ $(1)-timing-checks: $(2)/final.def
 endif
 endef
 
+# The clock wires of ECO 1
+# ECO 1's router holds the wires of every clock net of the base, and the
+# clock nets that took new sinks keep theirs and gain new branches alone.
+# The check compares the clock nets of both layouts and fails on any other
+# change; it also gives the arrival shift at the slow corner, from each
+# level's clock report on its sign-off parasitics.
+CLOCK_HELD_CORNER = slow_1p08V_125C
+BASE_CHECK_DIR ?= build/checks
+.PHONY: eco1-clock-held
+eco1-clock-held: $(ECO1_BUILD)/final.def
+	@mkdir -p $(ECO1_BUILD)/checks
+	python3 scripts/clock_shift.py --before-def $(ECO_BASE)/final.def --after-def $(ECO1_BUILD)/final.def \
+	    --before-arrivals $(BASE_CHECK_DIR)/clock_$(CLOCK_HELD_CORNER).arrivals.tsv \
+	    --after-arrivals $(ECO1_BUILD)/checks/clock_$(CLOCK_HELD_CORNER).arrivals.tsv --require-held \
+	    | tee $(ECO1_BUILD)/checks/clock_held.txt
+
 # The revisions' netlists come from their synthesis targets
 ifneq ($(BUILD),$(ECO1_BUILD))
 ifeq ($(ECO1_NETLIST),build/eco1/synth/dewberry.v)

@@ -130,6 +130,35 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [dict size $start_places] start instances besides fillers"
 
+# Note the wiring of every clock net
+proc clock_wiring {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set wiring {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            lappend wiring [list [$via getName] {*}[$shape getViaXY]]
+        } else {
+            set box [$shape getBox]
+            lappend wiring [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lsort $wiring
+}
+set start_clock_wiring {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set start_clock_wiring [$net getName] [clock_wiring $net]
+    }
+}
+puts "flow: [dict size $start_clock_wiring] clock nets"
+
 # Free the rows and open the incremental route
 # The fillers are noted first, so that those clear of the new cells can
 # stand again in their own places and under their own names.
@@ -754,6 +783,7 @@ proc leaf_of_registers {leaf} {
     return 1
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
+set grown_clock_nets {}
 foreach entry $eco_new_registers {
     lassign $entry name master clock connections
     set inst [must_find_inst $name]
@@ -898,10 +928,42 @@ proc lock_start {} {
     return $locked
 }
 proc place_new_cells {locked} {
+    set blockages [clock_blockages]
     detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Keep new cells off the clock wires on Metal1 and Metal2
+# The clock wires stay where they are through the route, so a new cell under
+# a clock net's Metal1 wire or via would short it, and one under a Metal2
+# wire or a via from Metal1 or Metal2 may have no way into its pins: with
+# Metal1 alone kept clear, the held route of ECO 1 stopped at 10 violations
+# at new cells' pins under clock wires on Metal2. Each such shape is a
+# placement blockage while new cells are legalized.
+proc clock_blockages {} {
+    set blockages {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set layer [[$shape getTechVia] getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getName] ni {Metal1 Metal2}} continue
+            set box [$shape getBox]
+            lappend blockages [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $blockages
 }
 place_new_cells [lock_start]
 check_placement -report_file_name $reports/eco_placement.txt
@@ -1012,13 +1074,15 @@ foreach net [$block getNets] {
 set rerouted 0
 # A critical net that only gained an isolation buffer keeps its wires, and
 # the router adds the buffer's branch to them, so that its paths keep their
-# route.
+# route. A clock net that took a new sink (a leaf with a new flop, or a
+# branch of the core reset tree with an isolation buffer) keeps its wires
+# in the same way.
 set kept_wires 0
 dict for {name -} $touched_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL" && [dict exists $isolated_nets $name]} {
+    if {$wire ne "NULL" && ([dict exists $isolated_nets $name] || [$net getSigType] eq "CLOCK")} {
         incr kept_wires
     } elseif {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -1026,18 +1090,320 @@ dict for {name -} $touched_nets {
     incr rerouted
 }
 puts "flow: $rerouted nets to route, $kept_wires of them on their own wires"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route in detail on the routing threads
+# Keep the incremental route off the clock nets that took new sinks
+# The incremental route plans every net that it saw change anew, and the
+# detailed router then keeps only the parts of the old wires that lie in the
+# new plan; on 12 of the 15 leaves that took a new flop, up to 20 of some 30
+# wires and vias went so. The new sinks are therefore taken off these nets
+# while the incremental route closes and put back after it: the route plans
+# them with their start sinks, and the detailed router keeps their wires and
+# joins each new sink to them.
+set new_clock_sinks {}
+dict for {name -} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    dict set grown_clock_nets $name 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $start_places [[$iterm getInst] getName]]} {
+            lappend new_clock_sinks $iterm $net
+        }
+    }
+}
+foreach {iterm net} $new_clock_sinks {
+    $iterm disconnect
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+foreach {iterm net} $new_clock_sinks {
+    $iterm connect $net
+}
+puts "flow: [expr {[llength $new_clock_sinks] / 2}] new sinks of [dict size $grown_clock_nets] clock nets\
+    are joined to their wires by the detailed router"
+
+# Hold the clock wires for the detailed route
+# Every clock net that the ECO left alone becomes a special net for the
+# route, with a special copy of its wires, so that the router routes round
+# them and moves none; otherwise it shifts clock wires beside the nets it
+# reroutes, and the arrivals at untouched registers move. The net's own wire
+# is detached meanwhile, because the router reads both and reports every
+# held via twice as a cut short. The clock nets that took new sinks are left
+# to the router in the first route, which keeps their wires and adds the new
+# branches. A later route holds them like the others where they still have
+# their wires; the incremental route of a timing round may take them off,
+# and the detailed router then goes on from them. The list of clock wires
+# at the end of the stage, and the clock wire check of the ECO's sign-off,
+# tell whether every start wire stayed.
+set yielded_clock_nets {}
+set open_clock_nets $grown_clock_nets
+proc hold_clock_wires {} {
+    set held {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $::open_clock_nets [$net getName]]
+            || [dict exists $::yielded_clock_nets [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                odb::dbSBox_create $copy [$shape getTechVia] {*}[$shape getViaXY] NONE
+                continue
+            }
+            set box [$shape getBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            if {[$shapes isPatch]} {
+                # Grow a patch whose sides are both odd by a grid step, since
+                # a special box of that shape is refused
+                if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+                    incr x2 5
+                }
+                odb::dbSBox_create $copy [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE
+            } elseif {$x2 - $x1 >= $y2 - $y1} {
+                odb::dbSBox_create $copy [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE 1 [expr {$y2 - $y1}]
+            } else {
+                odb::dbSBox_create $copy [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE 2 [expr {$x2 - $x1}]
+            }
+        }
+        lappend ::spacing_strips {*}[rule_spacing_strips $net $wire]
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire
+    }
+    return $held
+}
+
+# Keep the rule's spacing beside a held wire
+# A special net has no non-default rule, so the router would lay other wires
+# at the layer's default spacing beside a held trunk. Every ruled segment of
+# a held net is ringed on its own layer by obstructions that reach out to the
+# rule's spacing less the default, so that other wires keep the rule's
+# spacing from the wire. The ring starts at the default spacing from the
+# wire and is cut back to that spacing from the net's other shapes, since the
+# router counts a held wire that touches an obstruction as a short. The
+# tapered pieces at the pins keep the default spacing, as in the start.
+set spacing_strips {}
+proc rule_spacing_strips {net wire} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return {}
+    }
+    set extras {}
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > [$layer getSpacing]} {
+            dict set extras [$layer getName] $extra
+        }
+    }
+
+    # Grow the net's own shapes by the default spacing
+    set keep_clear {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            foreach box [[$shape getTechVia] getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                set space [$layer getSpacing]
+                dict lappend keep_clear [$layer getName] [list [expr {$x + [$box xMin] - $space}] \
+                    [expr {$y + [$box yMin] - $space}] [expr {$x + [$box xMax] + $space}] [expr {$y + [$box yMax] + $space}]]
+            }
+        } else {
+            set box [$shape getBox]
+            set space [[$shape getTechLayer] getSpacing]
+            dict lappend keep_clear [[$shape getTechLayer] getName] [list [expr {[$box xMin] - $space}] \
+                [expr {[$box yMin] - $space}] [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+        }
+    }
+
+    # Ring every ruled segment
+    set strips {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ruled 0
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set ruled 0
+            set last {}
+            continue
+        }
+        if {$opcode == $odb::dbWireDecoder_RULE} {
+            set ruled 1
+            continue
+        }
+        if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+        set point [lrange [$decoder getPoint] 0 1]
+        set layer [$decoder getLayer]
+        set name [$layer getName]
+        if {$ruled && [llength $last] && $point ne $last && [dict exists $extras $name]} {
+            set space [$layer getSpacing]
+            set extra [dict get $extras $name]
+            set half [expr {[$layer getWidth] / 2}]
+            lassign $last x1 y1
+            lassign $point x2 y2
+            set left [expr {min($x1, $x2) - $half}]
+            set bottom [expr {min($y1, $y2) - $half}]
+            set right [expr {max($x1, $x2) + $half}]
+            set top [expr {max($y1, $y2) + $half}]
+            set ring [list \
+                [list [expr {$left - $extra}] [expr {$bottom - $extra}] [expr {$right + $extra}] [expr {$bottom - $space}]] \
+                [list [expr {$left - $extra}] [expr {$top + $space}] [expr {$right + $extra}] [expr {$top + $extra}]] \
+                [list [expr {$left - $extra}] $bottom [expr {$left - $space}] $top] \
+                [list [expr {$right + $space}] $bottom [expr {$right + $extra}] $top]]
+            foreach strip $ring {
+                foreach piece [clear_strip $strip [dict get $keep_clear $name]] {
+                    lappend strips [odb::dbObstruction_create $::block $layer {*}$piece]
+                }
+            }
+        }
+        set last $point
+    }
+    return $strips
+}
+
+# Cut a thin strip back along its length wherever a box overlaps it
+proc clear_strip {strip boxes} {
+    lassign $strip x1 y1 x2 y2
+    set across [expr {$x2 - $x1 >= $y2 - $y1}]
+    if {$across} {
+        set pieces [list [list $x1 $x2]]
+    } else {
+        set pieces [list [list $y1 $y2]]
+    }
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1} continue
+        lassign [expr {$across ? [list $bx1 $bx2] : [list $by1 $by2]}] low high
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece start end
+            if {$low > $start} {
+                lappend kept [list $start [expr {min($end, $low)}]]
+            }
+            if {$high < $end} {
+                lappend kept [list [expr {max($start, $high)}] $end]
+            }
+        }
+        set pieces [lmap piece $kept {expr {[lindex $piece 1] > [lindex $piece 0] ? $piece : [continue]}}]
+    }
+    lmap piece $pieces {
+        lassign $piece start end
+        expr {$across ? [list $start $y1 $end $y2] : [list $x1 $start $x2 $end]}
+    }
+}
+
+# Give the held nets back their own wires
+proc release_clock_wires {held} {
+    foreach {net wire} $held {
+        foreach copy [$net getSWires] {
+            odb::dbSWire_destroy $copy
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    foreach strip $::spacing_strips {
+        odb::dbObstruction_destroy $strip
+    }
+    set ::spacing_strips {}
+}
+
+# The held clock nets that the route's violations name, or whose wires lie
+# within the reach of a violation, since a violation between signal nets
+# beside a held clock wire often lacks the track that the wire holds. An
+# open net counts with all its pins, because the router reports an open at
+# the end it reached, while a held wire may cover the pin at the other end.
+proc clock_nets_in_way {} {
+    set reach [expr {round($::eco_clock_reach * $::dbu)}]
+    set found {}
+    set boxes {}
+    set type ""
+    set report [open $::reports/eco_route_drc.rpt]
+    foreach line [split [read $report] \n] {
+        regexp {violation type: (.*)} $line -> type
+        if {[regexp {bbox = \(\s*([-\d.]+), ([-\d.]+)\s*\) - \(\s*([-\d.]+), ([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list [expr {round($x1 * $::dbu) - $reach}] [expr {round($y1 * $::dbu) - $reach}] \
+                [expr {round($x2 * $::dbu) + $reach}] [expr {round($y2 * $::dbu) + $reach}]]
+        }
+        if {![string match *srcs:* $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                dict set found $name 1
+            }
+            if {[string trim $type] ne "Open"} continue
+            foreach iterm [$net getITerms] {
+                set pin [$iterm getBBox]
+                lappend boxes [list [expr {[$pin xMin] - $reach}] [expr {[$pin yMin] - $reach}] \
+                    [expr {[$pin xMax] + $reach}] [expr {[$pin yMax] + $reach}]]
+            }
+        }
+    }
+    close $report
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $found [$net getName]]} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            set box [$shape getBox]
+            foreach near $boxes {
+                lassign $near x1 y1 x2 y2
+                if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                    dict set found [$net getName] 1
+                    break
+                }
+            }
+            if {[dict exists $found [$net getName]]} break
+        }
+    }
+    set in_way {}
+    foreach name [dict keys $found] {
+        if {![dict exists $::open_clock_nets $name] && ![dict exists $::yielded_clock_nets $name]} {
+            lappend in_way $name
+        }
+    }
+    return $in_way
+}
+
+# Route in detail on the routing threads, with the clock wires held
+# A held attempt that has not closed within the limit gives the clock nets
+# in the way of its violations up to the next attempt, whose router may move
+# them. The next attempt goes on from the wires even where no clock net is in
+# the way, and the last attempt has no limit.
 proc route_changes {} {
-    set_thread_count $::routing_threads
-    detailed_route -output_drc $::reports/eco_route_drc.rpt -bottom_routing_layer Metal1 \
-        -top_routing_layer Metal5 -verbose 1
-    set_thread_count $::threads
-    return [detailed_route_num_drvs]
+    set attempt 1
+    while 1 {
+        set held [hold_clock_wires]
+        puts "flow: route attempt $attempt with [expr {[llength $held] / 2}] clock nets held,\
+            [llength $::spacing_strips] obstructions keep their rule's spacing"
+        set limit [expr {$attempt < $::eco_clock_attempts ? "-droute_time_limit $::eco_held_route_limit" : ""}]
+        set_thread_count $::routing_threads
+        detailed_route -output_drc $::reports/eco_route_drc.rpt -bottom_routing_layer Metal1 \
+            -top_routing_layer Metal5 -verbose 1 {*}$limit
+        set_thread_count $::threads
+        release_clock_wires $held
+        set violations [detailed_route_num_drvs]
+        if {$violations == 0 || $attempt >= $::eco_clock_attempts} break
+        set in_way [clock_nets_in_way]
+        foreach name $in_way {
+            dict set ::yielded_clock_nets $name 1
+        }
+        puts "flow: $violations router violations, [llength $in_way] held clock nets in their way are given up: $in_way"
+        incr attempt
+    }
+    return $violations
 }
 puts "flow: detailed routing on $routing_threads threads"
 set violations [route_changes]
+set open_clock_nets {}
 puts "flow: $violations router violations"
 
 # Mend what the routed wires miss, on extracted parasitics
@@ -1115,6 +1481,60 @@ foreach net [$block getNets] {
         incr rewired_nets
     }
 }
+
+# List the clock nets whose wiring changed
+# A net keeps a start wire where the wires of the same layer now cover it:
+# the router splits a wire where a new branch joins it, and the two pieces
+# cover the one. A via is kept where the same via stands at the same point.
+# A net that took a new sink is grown where it kept every start wire and
+# via; any other change counts as changed.
+proc wire_covered {shape wiring} {
+    if {[llength $shape] != 5} {
+        return [expr {[lsearch -sorted -exact $wiring $shape] >= 0}]
+    }
+    lassign $shape layer x1 y1 x2 y2
+    set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
+    set spans {}
+    foreach other $wiring {
+        if {[llength $other] != 5 || [lindex $other 0] ne $layer} continue
+        lassign $other - ox1 oy1 ox2 oy2
+        if {$along_x && $oy1 <= $y1 && $oy2 >= $y2} {
+            lappend spans [list $ox1 $ox2]
+        } elseif {!$along_x && $ox1 <= $x1 && $ox2 >= $x2} {
+            lappend spans [list $oy1 $oy2]
+        }
+    }
+    set reach [expr {$along_x ? $x1 : $y1}]
+    set end [expr {$along_x ? $x2 : $y2}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$low > $reach} break
+        set reach [expr {max($reach, $high)}]
+    }
+    expr {$reach >= $end}
+}
+set clock_changes {same 0 grown 0 changed 0}
+set clock_file [open $reports/eco_clock_wires.txt w]
+dict for {name start_wiring} $start_clock_wiring {
+    set wiring [clock_wiring [must_find_net $name]]
+    if {$wiring eq $start_wiring} {
+        dict incr clock_changes same
+        continue
+    }
+    set lost 0
+    foreach shape $start_wiring {
+        if {![wire_covered $shape $wiring]} {
+            incr lost
+        }
+    }
+    set kind [expr {$lost || ![dict exists $grown_clock_nets $name] ? "changed" : "grown"}]
+    dict incr clock_changes $kind
+    puts $clock_file [format "%s %s %d of %d start wires and vias lost, %d now%s" $kind $name $lost \
+        [llength $start_wiring] [llength $wiring] [expr {[dict exists $grown_clock_nets $name] ? ", new sinks" : ""}]]
+}
+close $clock_file
+puts "flow: clock nets: [dict get $clock_changes same] with the start's wiring, [dict get $clock_changes grown] grown\
+    by new branches alone, [dict get $clock_changes changed] changed"
 
 # Put back the fillers that no new cell overlaps, fill the rest of the
 # rows and connect the new cells' supplies
@@ -1196,6 +1616,9 @@ puts $summary "registers_added [llength $eco_new_registers]"
 puts $summary "registers_removed $removed"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "nets_rewired $rewired_nets"
+puts $summary "clock_nets_grown [dict get $clock_changes grown]"
+puts $summary "clock_nets_changed [dict get $clock_changes changed]"
+puts $summary "clock_nets_given_up [dict size $yielded_clock_nets]"
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "antenna_rounds $antenna_rounds"

@@ -6,6 +6,10 @@ per-pin arrival lists that scripts/clock_report.tcl writes for each layout.
 Reports the clock nets whose wiring differs, the leaves whose sinks changed,
 and the late arrival shift at the old sinks of those leaves and at every
 clock pin that both layouts share.
+
+With --require-held it also fails unless every clock net kept its wiring,
+but for the nets that took new sinks, which must keep every wire and via of
+the start and may only gain new ones.
 """
 
 import argparse
@@ -69,6 +73,70 @@ def arrivals(path):
     return result
 
 
+def wiring_pieces(wiring):
+    """The wiring's statements (a wire or via each) as a set, without the
+    ROUTED or NEW keyword that starts them"""
+    pieces = set()
+    for piece in re.split(r"\b(?:ROUTED|NEW)\s+", wiring)[1:]:
+        piece = piece.split("+", 1)[0].strip().rstrip(";").strip()
+        if piece:
+            pieces.add(" ".join(piece.split()))
+    return pieces
+
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def wiring_elements(wiring):
+    """The wiring as wire segments (layer, axis, line, low, high) and other
+    elements (vias and patches, as their normalized statements)"""
+    segments = []
+    others = set()
+    for piece in wiring_pieces(wiring):
+        layer = piece.split()[0]
+        if "RECT" in piece or not piece.endswith(")"):
+            others.add(piece)
+            continue
+        points = []
+        x = y = None
+        for px, py in POINT.findall(piece):
+            x = x if px == "*" else int(px)
+            y = y if py == "*" else int(py)
+            points.append((x, y))
+        if len(points) < 2:
+            others.add(piece)
+            continue
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if y1 == y2:
+                segments.append((layer, "x", y1, min(x1, x2), max(x1, x2)))
+            elif x1 == x2:
+                segments.append((layer, "y", x1, min(y1, y2), max(y1, y2)))
+            else:
+                others.add(piece)
+    return segments, others
+
+
+def lost_elements(before, after):
+    """The start's segments that the new segments of the same layer and line
+    do not cover (a segment split where a branch joins counts as kept), and
+    the start's vias and patches that are gone"""
+    segments_before, others_before = wiring_elements(before)
+    segments_after, others_after = wiring_elements(after)
+    lines = {}
+    for layer, axis, line, low, high in segments_after:
+        lines.setdefault((layer, axis, line), []).append((low, high))
+    lost = len(others_before - others_after)
+    for layer, axis, line, low, high in segments_before:
+        reach = low
+        for span_low, span_high in sorted(lines.get((layer, axis, line), [])):
+            if span_low > reach:
+                break
+            reach = max(reach, span_high)
+        if reach < high:
+            lost += 1
+    return lost, len(segments_before) + len(others_before)
+
+
 def pin_name(instance, pin):
     return f"{instance.replace(chr(92), '')}/{pin}"
 
@@ -87,6 +155,8 @@ def main():
     parser.add_argument("--after-def", required=True)
     parser.add_argument("--before-arrivals", required=True)
     parser.add_argument("--after-arrivals", required=True)
+    parser.add_argument("--require-held", action="store_true",
+                        help="fail unless the clock wires were held, as the ECO's clock rule asks")
     args = parser.parse_args()
 
     before = clock_nets(args.before_def)
@@ -117,6 +187,22 @@ def main():
     print(f"shift at the old sinks of the leaves with new sinks: {summary(old_sinks)}")
     shared = sorted(set(late_before) & set(late_after))
     print(f"shift at every shared clock pin: {summary([late_after[pin] - late_before[pin] for pin in shared])}")
+
+    # Wires that the nets with new sinks lost
+    lost = {}
+    for net in grown:
+        count, total = lost_elements(before[net][1], after[net][1])
+        if count:
+            lost[net] = (count, total)
+    print(f"clock nets with new sinks that lost start wires or vias: {len(lost)}")
+    for net, (count, total) in sorted(lost.items()):
+        print(f"  {net}: {count} of {total} start wire segments, vias and patches lost")
+    if args.require_held:
+        faults = len(rewired) + len(lost) + len(set(before) - set(after))
+        if faults:
+            print(f"clock wires held: no, {faults} clock nets changed or lost wiring")
+            sys.exit(1)
+        print("clock wires held: yes")
 
 
 if __name__ == "__main__":
