@@ -137,7 +137,7 @@ endef
 CLOCK_HELD_CORNER = slow_1p08V_125C
 BASE_CHECK_DIR ?= build/checks
 .PHONY: eco1-clock-held
-eco1-clock-held: $(ECO1_BUILD)/final.def
+eco1-clock-held:
 	@mkdir -p $(ECO1_BUILD)/checks
 	python3 scripts/clock_shift.py --before-def $(ECO_BASE)/final.def --after-def $(ECO1_BUILD)/final.def \
 	    --before-arrivals $(BASE_CHECK_DIR)/clock_$(CLOCK_HELD_CORNER).arrivals.tsv \
