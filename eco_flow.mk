@@ -144,6 +144,24 @@ eco1-clock-held:
 	    --after-arrivals $(ECO1_BUILD)/checks/clock_$(CLOCK_HELD_CORNER).arrivals.tsv --require-held \
 	    | tee $(ECO1_BUILD)/checks/clock_held.txt
 
+# Show that the check fails on ECO 1's layout with one wire of the clock
+# root moved by two tracks
+.PHONY: eco1-clock-held-fails
+eco1-clock-held-fails:
+	@mkdir -p $(ECO1_BUILD)/checks
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    net = re.search(r"\n\s*- clknet_0_clk .*?;", text, re.S); \
+	    wire = re.search(r"NEW Metal\d \( (\d+) (\d+) \) \( \* \d+ \)", net.group(0)); \
+	    moved = wire.group(0).replace(f"( {wire.group(1)} ", f"( {int(wire.group(1)) + 960} ", 1); \
+	    open(sys.argv[2], "w").write(text[:net.start()] + net.group(0).replace(wire.group(0), moved, 1) + text[net.end():])' \
+	    $(ECO1_BUILD)/final.def $(ECO1_BUILD)/checks/clock_moved.def
+	if python3 scripts/clock_shift.py --before-def $(ECO_BASE)/final.def --after-def $(ECO1_BUILD)/checks/clock_moved.def \
+	    --before-arrivals $(BASE_CHECK_DIR)/clock_$(CLOCK_HELD_CORNER).arrivals.tsv \
+	    --after-arrivals $(ECO1_BUILD)/checks/clock_$(CLOCK_HELD_CORNER).arrivals.tsv --require-held \
+	    > $(ECO1_BUILD)/checks/clock_moved.log 2>&1; then \
+	    cat $(ECO1_BUILD)/checks/clock_moved.log; echo "check: the clock wire check passed a moved clock wire"; exit 1; fi
+	grep -A2 "same sinks and other wiring" $(ECO1_BUILD)/checks/clock_moved.log; tail -1 $(ECO1_BUILD)/checks/clock_moved.log
+
 # The revisions' netlists come from their synthesis targets
 ifneq ($(BUILD),$(ECO1_BUILD))
 ifeq ($(ECO1_NETLIST),build/eco1/synth/dewberry.v)
