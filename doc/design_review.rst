@@ -590,11 +590,10 @@ layout, rows 54 to 57 are faults found while closing base 2.0, and rows
      - Clock nets are held during ECO 1's routing, but for the leaves that
        take a new flop, which keep their wires and gain only the new
        branch.
-     - Open: two trials on base 1.1 held the wires but lost 86 to 95 ps
-       of setup to new neighbours of the held clock wires (run record
-       ECO 5). ECO 1 on route-9 does not hold them: 25 clock nets with
-       the same sinks were rewired, and the five worst unchanged paths
-       kept their slack within 1 ps (run record ECO 7)
+     - Run record ECO 9 and ``make eco1-clock-held``: 2,969 clock nets
+       on the start's wiring, the 16 with new sinks grown by new branches
+       alone, none changed; sign-off setup +0.115 ns as before. Open: the
+       new wires beside the held clock wires (next row)
    * - 53
      - The clock tree is frozen at ECO 1, so its new flops can take no new
        clock gate.
@@ -675,3 +674,42 @@ layout, rows 54 to 57 are faults found while closing base 2.0, and rows
      - Builds are not renamed; the second build gave a byte-equal
        database and netlist (threads 8 and 4).
      - Run record Route 9
+   * - 62
+     - With every untouched clock net held as a special net, the router
+       found no way into 10 pins of new or rewired cells under clock wires
+       on Metal2.
+     - Medium
+     - New cells stay off clock Metal1 and Metal2 shapes while they are
+       legalized.
+     - Run record ECO 9 (trials b and c)
+   * - 63
+     - The incremental global route plans a leaf that took a new flop
+       anew, and the detailed router kept only the parts of its old wires
+       inside the new plan: 12 of 15 such leaves lost up to 20 of some 30
+       wires and vias.
+     - Medium
+     - The new sinks are taken off these nets while the incremental route
+       closes and put back after it; the detailed router keeps the wires
+       and joins each new sink to them.
+     - Run record ECO 9 (trials c and e); ``make eco1-clock-held``
+   * - 64
+     - The router takes a held clock net for a fixed shape and no clock,
+       and lays new wires on the tracks beside it: parallel wire next to
+       clock wires went from 25 to 56 mm, one clock wire gained 195 fF of
+       coupling, and clock arrivals moved by up to 190 ps (median 18 ps)
+       against 65 ps (9 ps) when the wires were not held.
+     - Medium
+     - Open. Closing the free tracks beside every held clock wire did not
+       converge (34 clock nets given up).
+     - Run record ECO 9 (before-and-after table, trial f); setup and hold
+       at sign-off kept their worst figures
+   * - 65
+     - The ECO stage times its start on the base's sign-off parasitics
+       only where they are newer than the base layout, and by extraction
+       alone otherwise; a working build whose base was rebuilt after its
+       last plain sign-off made another ECO 1 than a clean build does.
+     - Medium
+     - The plain run's parasitics were renewed from the record run of the
+       same layout before the recorded build; ``make signoff`` from a clean
+       clone runs the base's sign-off first.
+     - Run records ECO 9 (first build) and Sign-off 7

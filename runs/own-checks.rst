@@ -48,6 +48,16 @@ commands below repeat each case.
        the top, failed the base's real views by -0.97 ns setup and -1.58 ns
        hold, because the model's clock tree delay was then left out; the
        top's clocks are now propagated
+   * - ECO 1's held clock wires (``make eco1-clock-held``,
+       ``scripts/clock_shift.py --require-held``)
+     - ECO 1's DEF with one wire of ``clknet_0_clk`` moved by two tracks
+       (``make eco1-clock-held-fails``); also release 2.0's first ECO 1
+       (commit ``e0fcf74``), whose router moved clock wires
+     - ``rewired clknet_0_clk`` and ``clock wires held: no, 1 clock nets
+       changed or lost wiring``, exit 1; on the first ECO 1, 25 clock nets
+       rewired and 15 with new sinks that lost start wires, "clock wires
+       held: no, 40 clock nets changed or lost wiring", exit 1 (run record
+       ECO 9)
    * - Equivalence of the routed netlist with the netlist before layout
        (``make equiv-routed``, ``make ecoN-equiv-routed``)
      - the base's routed netlist with the drivers of ``m_axis_tdata[2]``

@@ -48,3 +48,10 @@ eco-7-r4,2026-12-26,aced5fe,trial,0.115,,0.038,0,0,,ECO 1 on route-9 with the cl
 drc-extra-7,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 (ECO 2 on route-9's ECO 1): 862 rules and no marker in 3433 s
 release-6,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,make signoff on a fresh clone with an empty home folder: base ECO 1 and ECO 2 rebuilt byte-equal to the working build; every level SIGNOFF PASS with its record compared and every own check and view passed; run in several calls (disk full, memory limit, ECO 2's proof moved to three steps at 24ad503)
 release-7,2026-12-27,e0fcf74,sign-off,0.077,0.000,0.032,0,0,1314244,release bars (--release) on base ECO 1 and ECO 2 of release 2.0 in the working build: SIGNOFF PASS on all three levels
+eco-9-a,2026-12-27,fd36fd1,trial,0.130,,0.046,0,0,,ECO 1 on route-9 in a worktree with dont_touch on the clock nets during the route (stage extraction figures): 24 clock nets with unchanged sinks still rewired; not adopted
+eco-9-b,2026-12-27,fd36fd1,trial,,,,0,11,,ECO 1 on route-9 in a worktree with every untouched clock net special during the route (run record ECO 5's stage) and new cells off clock Metal1: first route ended at 11 violations at pins under clock Metal2 wires; stopped
+eco-9-c,2026-12-27,fd36fd1,trial,0.130,,0.045,0,0,,as eco-9-b with new cells also off clock Metal2 (stage extraction figures): held route clean in 30 s and every held net kept its wires but 12 of 15 leaves with new flops lost wires to the incremental global route
+eco-9-d,2026-12-27,fd36fd1,trial,,,,0,183,,as eco-9-c with a special copy of each grown leaf's wires beside the net: the router routed those nets anew over their copies; stopped
+eco-9-e,2026-12-27,fd36fd1,trial,0.130,,0.044,0,0,,as eco-9-c with the new clock sinks taken off while the incremental global route closes (stage extraction figures): 2969 clock nets on the start's wiring and 16 grown by new branches alone; adopted as commit 9590363
+eco-9,2026-12-27,9590363,sign-off,0.115,0.000,0.035,0,0,1314290,ECO 1 on route-9 with the clock wires held (R4): 2969 clock nets on the start's wiring 16 grown by new branches alone 0 changed; new signal wires beside held clock wires doubled the parallel clock-neighbour wire and widened the clk spread to 0.605 ns; power 89.1 mW; SIGNOFF PASS with --record
+eco-9-f,2026-12-27,5d452f3,trial,,,,0,31,,as eco-9 with the free tracks beside every held clock wire over 5 um closed to the route by 29230 obstructions: 31 violations after 300 s and 34 clock nets given up; stopped and not adopted
