@@ -1111,8 +1111,8 @@ sets the power figure, at the typical corner with the sign-off parasitics.
 The base must stay at or below 89.5 mW and each ECO revision at or below
 90 mW. Release 2.0 gives these figures by unit for its base, with the clock
 tree and hold cells shared out to the units whose flops they drive (run
-record Route 9). ECO 1 adds 0.39 mW and ECO 2 a further 0.06 mW (run
-records ECO 7 and ECO 8).
+record Route 9). ECO 1 adds 0.57 mW and ECO 2 a further 0.05 mW (run
+records ECO 9 and ECO 10).
 
 .. list-table::
    :header-rows: 1
