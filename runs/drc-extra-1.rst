@@ -163,3 +163,21 @@ second ran whole:
 No marker in 57 minutes beside other runs. The base and ECO 1 GDS of
 release 2.0 (route-9) were not run with the extra rules; the standard deck
 passed on both in their record runs.
+
+Release 2.0 cumulative revision with ECO 1's clock wires held
+-------------------------------------------------------------
+
+The extra rules ran again on the GDS of ECO 2 made on the ECO 1 with held
+clock wires (run records ECO 9 and ECO 10, commit ``9590363``) on
+2026-12-27, with ``signoff run signoff/dewberry_eco2_extra_drc.toml --only
+drc`` (build folder ``drc_extra22_eco2``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4896 s
+   gds/wires: 0 shapes of the database are missing from the GDS
+   deck: ran 862 KLayout rules
+
+No marker in 82 minutes beside a fresh-clone ``make signoff``, two release
+runs and the CI run. The base GDS is the one of the run above; the ECO 1
+GDS of this revision was not run with the extra rules.

@@ -53,5 +53,7 @@ eco-9-b,2026-12-27,fd36fd1,trial,,,,0,11,,ECO 1 on route-9 in a worktree with ev
 eco-9-c,2026-12-27,fd36fd1,trial,0.130,,0.045,0,0,,as eco-9-b with new cells also off clock Metal2 (stage extraction figures): held route clean in 30 s and every held net kept its wires but 12 of 15 leaves with new flops lost wires to the incremental global route
 eco-9-d,2026-12-27,fd36fd1,trial,,,,0,183,,as eco-9-c with a special copy of each grown leaf's wires beside the net: the router routed those nets anew over their copies; stopped
 eco-9-e,2026-12-27,fd36fd1,trial,0.130,,0.044,0,0,,as eco-9-c with the new clock sinks taken off while the incremental global route closes (stage extraction figures): 2969 clock nets on the start's wiring and 16 grown by new branches alone; adopted as commit 9590363
-eco-9,2026-12-27,9590363,sign-off,0.115,0.000,0.035,0,0,1314290,ECO 1 on route-9 with the clock wires held (R4): 2969 clock nets on the start's wiring 16 grown by new branches alone 0 changed; new signal wires beside held clock wires doubled the parallel clock-neighbour wire and widened the clk spread to 0.605 ns; power 89.1 mW; SIGNOFF PASS with --record
+eco-9,2026-12-27,9590363,sign-off,0.115,0.000,0.035,0,0,1314340,ECO 1 on route-9 with the clock wires held (R4): 2969 clock nets on the start's wiring 16 grown by new branches alone 0 changed; new signal wires beside held clock wires doubled the parallel clock-neighbour wire and widened the clk spread to 0.605 ns; power 89.1 mW; SIGNOFF PASS with --record
 eco-9-f,2026-12-27,5d452f3,trial,,,,0,31,,as eco-9 with the free tracks beside every held clock wire over 5 um closed to the route by 29230 obstructions: 31 violations after 300 s and 34 clock nets given up; stopped and not adopted
+eco-10,2026-12-27,9590363,sign-off,0.032,0.000,0.035,0,0,1314340,ECO 2 metal-only from the spares on eco-9's ECO 1: same patch and spares as eco-8; three route rounds and 11 held nets moved (3 clock nets) in the last pass; 0 cells added moved or resized; worst path noise_scale_q[0] tap +0.032 ns; power 89.1 mW; SIGNOFF PASS with --record
+drc-extra-8,2026-12-27,9590363,sign-off,0.032,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 with ECO 1's clock wires held (eco-10): 862 rules and no marker in 4896 s
