@@ -92,6 +92,9 @@ The worst setup path is the one of run record ECO 8: from
 that the release keeps. The route of the tap differs from ECO 8's; the
 path was not analysed further.
 
+The release bars (``--release``, build folder ``release22_eco2``) passed with
+the record compared: SIGNOFF PASS, 31 checks.
+
 Own checks on the same layout, each passed: floorplan of the final
 layout, scan shift through all 8 chains, four-state reset of RTL and
 netlist, clock report at three corners (``clk`` spread 0.601, 0.374 and

@@ -247,6 +247,11 @@ table (``make eco1-frozen`` wrote it unchanged); cells added 557, removed
 223, resized 0, moved 0. The endpoint compare of the routed netlist with
 the ECO 1 synthesis found none of 23,808 endpoints differ.
 
+The release bars (``--release``, build folder ``release22_eco1``) passed with
+the record compared: SIGNOFF PASS, 31 checks. A first start of this run
+was stopped by the kernel's memory limit beside three other runs, after
+its equiv check, and it was run again whole.
+
 Own checks on the same layout, each passed: floorplan of the final layout,
 scan shift through all 8 chains, four-state reset of RTL and netlist,
 clock report at three corners, stage margins (lane weight 0.862 ns,
