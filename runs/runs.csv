@@ -58,3 +58,4 @@ eco-9-f,2026-12-27,5d452f3,trial,,,,0,31,,as eco-9 with the free tracks beside e
 eco-10,2026-12-27,9590363,sign-off,0.032,0.000,0.035,0,0,1314340,ECO 2 metal-only from the spares on eco-9's ECO 1: same patch and spares as eco-8; three route rounds and 11 held nets moved (3 clock nets) in the last pass; 0 cells added moved or resized; worst path noise_scale_q[0] tap +0.032 ns; power 89.1 mW; SIGNOFF PASS with --record
 drc-extra-8,2026-12-27,9590363,sign-off,0.032,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 with ECO 1's clock wires held (eco-10): 862 rules and no marker in 4896 s
 release-8,2026-12-27,5b4511a,sign-off,0.032,0.000,0.035,0,0,1314340,release bars (--release) on ECO 1 and ECO 2 of release 2.0 with ECO 1's clock wires held in the working build: SIGNOFF PASS on both (the base's release run of release-7 stands: its layout is unchanged)
+release-9,2026-12-27,5b4511a,sign-off,0.032,0.000,0.032,0,0,1314340,make signoff on a fresh clone with an empty home folder in one call of 145 min: base ECO 1 and ECO 2 DEF and netlists byte-equal to the working build; every level SIGNOFF PASS with its record compared and every own check (eco1-clock-held included) and view passed

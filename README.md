@@ -17,57 +17,64 @@ column, and the keep-out at the southeast corner.
 
 ## Release 2.0
 
-Release 2.0 is commit `e0fcf74`; the commits after it change documents
+Release 2.0 is commit `5b4511a`; the commits after it change documents
 only. It recovers power in a new base and makes both ECOs again on it: base 2.0 (route-9) with 95 clock gates instantiated
-in the RTL, ECO 1 made on it with new cells on every mask, and ECO 2 wired
-from the spare cells as a metal-only change. Each level gave SIGNOFF PASS
-in its `--record` run with its power goal, with every own check passing
-(runs/route-9.rst, runs/eco-7.rst, runs/eco-8.rst). `make signoff` on a
-fresh clone with an empty home folder rebuilt all three levels byte for
-byte and passed every sign-off run with its record compared and every own
-check, though in several calls after a full disk and the memory limit
-stopped two runs (runs/signoff-6.rst). The release bars (`--release`) gave
-SIGNOFF PASS on all three levels of the working build.
+in the RTL, ECO 1 made on it with new cells on every mask and with every
+clock wire of the base held (R4), and ECO 2 wired from the spare cells as
+a metal-only change. Each level gave SIGNOFF PASS in its `--record` run
+with its power goal, with every own check passing (runs/route-9.rst,
+runs/eco-9.rst, runs/eco-10.rst). `make signoff` on a fresh clone of
+`5b4511a` with an empty home folder rebuilt all three levels, their DEF
+files and netlists byte for byte, and passed every sign-off run with its
+record compared and every own check and view, in one call of 145 minutes
+(runs/signoff-7.rst). The release bars (`--release`) gave SIGNOFF PASS on
+all three levels of the working build.
+
+An earlier declaration of release 2.0, at commit `e0fcf74`, held the same
+base and an ECO 1 whose routing moved clock wires (runs/eco-7.rst,
+runs/eco-8.rst, runs/signoff-6.rst); its ECO levels are replaced by the
+ones above.
 
 The figures of this section come from the record runs of commits `e89a818`
-(base, build folder `record21_base`), `d08bbdb` (ECO 1, `record21_eco1`)
-and `878f0f0` (ECO 2, `record21_eco2`) and the own checks on the same
+(base, build folder `record21_base`) and `9590363` (ECO 1 and ECO 2,
+`record22_eco1` and `record22_eco2`) and the own checks on the same
 layouts. Release 1.1's are from its README and run records.
 
 | Target | Limit | Base 1.1 | Cumulative 1.1 | Base 2.0 | ECO 1 2.0 | ECO 2 2.0 (cumulative) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Power on the workload (`power_mw`) | at most 89.5 mW on the base, 90 mW on each ECO level | 111.9 mW | 112.3 mW | 88.5 mW | 88.9 mW | 88.9 mW |
-| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns, and not below release 1.1 | +0.042 ns | +0.016 ns | +0.115 ns | +0.115 ns | +0.077 ns |
+| Power on the workload (`power_mw`) | at most 89.5 mW on the base, 90 mW on each ECO level | 111.9 mW | 112.3 mW | 88.5 mW | 89.1 mW | 89.1 mW |
+| Setup, `func`, slow 1.08 V 125 C | >= 0 at 7.25 ns, and not below release 1.1 | +0.042 ns | +0.016 ns | +0.115 ns | +0.115 ns | +0.032 ns |
 | Hold, both modes, fast 1.32 V -40 C | >= 0 | +0.035 ns | +0.036 ns | +0.032 ns | +0.035 ns | +0.035 ns |
-| Worst recovery, slow (R3) | >= 0 | +2.246 ns | +2.193 ns | +2.704 ns | +2.666 ns | +2.666 ns |
+| Worst recovery, slow (R3) | >= 0 | +2.246 ns | +2.193 ns | +2.704 ns | +2.593 ns | +2.593 ns |
 | Throughput (`bench_pass_cycles`) | at most 1,088 cycles a pass | 1,088 | 1,088 | 1,088 | 1,088 | 1,088 |
-| Lane weight stage setup slack | 0.8 ns kept in the base | 1.000 ns | 0.951 ns | 0.890 ns | 0.886 ns | 0.886 ns |
-| Posterior add stage setup slack | 4.5 ns kept until ECO 2 spends it | 4.543 ns | 1.267 ns | 4.591 ns | 4.591 ns | 1.431 ns |
-| Clock tree spread, `clk` and `axil_clk`, slow | at most 0.725 ns | 0.475 and 0.276 ns | 0.499 and 0.299 ns | 0.594 and 0.236 ns | 0.577 and 0.246 ns | 0.577 and 0.246 ns |
-| Clock insertion gap, slow | at most 0.3625 ns | 0.062 ns | 0.070 ns | 0.083 ns | 0.092 ns | 0.092 ns |
-| Static IR drop per rail | at most 3% | 0.16% | 0.16% | 0.14% | 0.14% | 0.14% |
+| Lane weight stage setup slack | 0.8 ns kept in the base | 1.000 ns | 0.951 ns | 0.890 ns | 0.862 ns | 0.862 ns |
+| Posterior add stage setup slack | 4.5 ns kept until ECO 2 spends it | 4.543 ns | 1.267 ns | 4.591 ns | 4.591 ns | 1.449 ns |
+| Clock tree spread, `clk` and `axil_clk`, slow | at most 0.725 ns | 0.475 and 0.276 ns | 0.499 and 0.299 ns | 0.594 and 0.236 ns | 0.605 and 0.254 ns | 0.601 and 0.254 ns |
+| Clock insertion gap, slow | at most 0.3625 ns | 0.062 ns | 0.070 ns | 0.083 ns | 0.112 ns | 0.112 ns |
+| Static IR drop per rail | at most 3% | 0.16% | 0.16% | 0.14% | 0.15% | 0.15% |
 | DRC, LVS, antenna, routing | no marker | clean | clean | clean | clean | clean |
-| Kit's extra DRC rules | no marker | | clean | | | clean (runs/drc-extra-1.rst) |
+| Kit's extra DRC rules | no marker | | clean | | | clean, 862 rules (runs/drc-extra-1.rst) |
 | Synthesized cells | at most 93,000 | 59,558 | 59,689 | 65,416 | 65,804 | 65,940 |
-| Cells added, removed, resized, moved | ECO 1 at most 400 moved; ECO 2 none added, moved or resized | | 592, 247, 0, 0 and 0, 0, 0, 0 | | 551, 223, 0, 0 | 0, 0, 0, 0 |
+| Cells added, removed, resized, moved | ECO 1 at most 400 moved; ECO 2 none added, moved or resized | | 592, 247, 0, 0 and 0, 0, 0, 0 | | 557, 223, 0, 0 | 0, 0, 0, 0 |
 | Spare cells | 2,200 in 56 islands, unmoved and unconnected by ECO 1 | pass | 156 used by ECO 2 | pass | pass (map equal to the base's) | 154 used |
 | Masks changed by ECO 2 | metal and vias up to Metal5 | | Metal1 to Metal5, Via1 to Via4 | | | Metal1 to Metal5, Via1 to Via4 |
 | Clock gates, all instantiated in the RTL | | 22 | 22 | 95 | 95 | 95 |
+| Clock wires held by ECO 1 (R4, `make eco1-clock-held`) | every clock net of the base, but new branches on the nets that took new sinks | | | | pass: 2,969 kept, 16 grown, 0 changed | |
 | Scan | 8 chains, every flop | pass | pass | pass | pass | pass |
 | Testbench (locked), coverage, mutants | sign-off bars at three draws | pass | pass | pass: 29, 27 and 27 of 30, 18, 18 and 16 of 20 (runs/mutants-2.rst) | pass | pass |
 
 Power by class, from the sign-off power reports (`scripts/power_breakdown.py`;
-runs/power-1.rst, runs/route-9.rst and runs/eco-8.rst):
+runs/power-1.rst, runs/route-9.rst and runs/eco-10.rst):
 
 | Class | Base 1.1 | Cumulative 1.1 | Base 2.0 | Cumulative 2.0 |
 | --- | --- | --- | --- | --- |
 | Flops | 62.3 mW | 62.5 mW | 42.2 mW | 42.3 mW |
-| Clock tree buffers and inverters | 19.4 mW | 19.5 mW | 13.5 mW | 13.5 mW |
+| Clock tree buffers and inverters | 19.4 mW | 19.5 mW | 13.5 mW | 13.7 mW |
 | Clock gates and hold delay cells | 1.3 mW | 1.3 mW | 0.8 mW | 0.8 mW |
 | Other buffers, inverters and logic | 24.1 mW | 24.3 mW | 29.4 mW | 29.7 mW |
 | SRAMs | 4.5 mW | 4.5 mW | 2.3 mW | 2.3 mW |
 | Spare cells | 0.3 mW | 0.3 mW | 0.3 mW | 0.3 mW |
-| Total | 111.9 mW | 112.3 mW | 88.5 mW | 88.9 mW |
+| Total | 111.9 mW | 112.3 mW | 88.5 mW | 89.1 mW |
 
 By unit, with the clock tree and hold cells shared out to the units whose
 flops they drive (four lanes summed):
@@ -118,21 +125,28 @@ the new netlist with its RTL; the rebased ECO patches, whose ECO benches
 pass unchanged; each clock gate placed at the centre of its registers; the
 core reset built as a buffer tree (R3, runs/reset-1.rst); a synthesis whose
 ECO re-synthesis reproduces the units an ECO leaves unchanged
-(runs/route-9.rst); base 2.0, ECO 1 and the metal-only ECO 2 each at
-SIGNOFF PASS with its power goal and every own check (runs/route-9.rst,
-runs/eco-7.rst, runs/eco-8.rst).
+(runs/route-9.rst); ECO 1's routing with every clock wire of the base held
+and the leaves that took new flops grown by new branches alone (R4,
+runs/eco-9.rst, checked by `make eco1-clock-held`); base 2.0, ECO 1 and the
+metal-only ECO 2 each at SIGNOFF PASS with its power goal and every own
+check (runs/route-9.rst, runs/eco-9.rst, runs/eco-10.rst).
 
 Open:
 
-* R4, the clock wires held in ECO 1's routing, is not met. The stage does
-  not hold them: on route-9, 25 clock nets kept their sinks but were
-  rewired, and the old sinks of the 15 leaves that took new flops arrive
-  8 to 65 ps later. The five worst unchanged paths kept their slack within
-  1 ps (runs/eco-7.rst). Two trials on base 1.1 that held the wires lost
-  86 and 95 ps of setup to new wires beside the held nets (runs/eco-5.rst).
-  The same stage on route-9 cost no setup but gave 41 clock nets up to the
-  router, widened the `clk` spread to 0.596 ns and delayed the new flops'
-  leaves by up to 124 ps; it was not adopted (runs/eco-7.rst).
+* Holding ECO 1's clock wires let new signal wires take the tracks beside
+  them: parallel wire next to clock wires went from 25 to 56 mm, one clock
+  wire gained 195 fF of coupling, and clock arrivals moved by 1 to 190 ps
+  (median 18 ps) where the ECO 1 that did not hold them moved them by -16
+  to 65 ps (median 9 ps). The `clk` spread went from 0.577 to 0.605 ns and
+  one of the five worst unchanged paths lost 21 ps; sign-off setup and hold
+  kept their worst figures. Closing the free tracks beside the held wires
+  did not converge (runs/eco-9.rst).
+* ECO 2's worst path, +0.032 ns, runs from `u_combiner.noise_scale_q[0]`,
+  whose output the patch taps; it was +0.077 ns on the ECO 1 that did not
+  hold the clock wires, and stays above release 1.1's +0.016 ns
+  (runs/eco-10.rst). The base's and ECO 1's worst path, +0.115 ns, crosses
+  the border of the correlator and the update. Hold is +0.032 ns on the
+  base, in the shift mode.
 * Release 2.0's netlist against release 1.1's RTL is not decided: the job
   stops at an SRAM address pin that release 2.0 loads only for an access,
   and the correlator alone differs in the first cycles after a reset
@@ -142,14 +156,8 @@ Open:
   store's pin registers, which the prover did not settle.
 * Run record Route 7 named a recovery path as base 1.1's worst; the worst
   was an SRAM read (runs/reset-1.rst).
-* `make signoff` from the fresh clone ran in several calls, not one: a full
-  disk and the memory limit stopped two sign-off runs beside other work,
-  and ECO 2's proof targets changed between the calls (runs/signoff-6.rst).
-* Setup margins: ECO 2's worst path, +0.077 ns, runs from
-  `u_combiner.noise_scale_q[0]`, whose output the patch taps; the base's and
-  ECO 1's, +0.115 ns, cross the border of the correlator and the update.
-  Hold is +0.032 ns on the base, in the shift mode.
-* The kit's extra DRC rules ran on the cumulative GDS of release 2.0 only.
+* The kit's extra DRC rules ran on the cumulative GDS of release 2.0 only
+  (no marker), not on its base or ECO 1 GDS (runs/drc-extra-1.rst).
 * From earlier releases: the equivalence job straight from the RTL to a
   routed ECO netlist does not finish (`signoff/pending`); the ECO gate
   counts are above the plan's estimates; `LANES` is fixed at 4 and the
@@ -170,16 +178,17 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make gds` | the routed and streamed base layout |
 | `make eco1` | ECO 1 on the routed base, to GDS |
 | `make eco2` | ECO 2 from the spare cells of the routed ECO 1, to GDS, as a metal-only change |
-| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins, equivalence in two steps) and the views |
+| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins, equivalence in two steps, and ECO 1's held clock wires) and the views |
 | `make power-activity`, `python3 scripts/power_breakdown.py` | the register activity of the workload beside the locked testbench, and the power of a sign-off run by class, unit and clock branch |
 | `python3 scripts/clock_shift.py` | the clock nets whose sinks or wiring differ between two layouts, and the arrival shift at their sinks, from the clock report's arrival lists |
+| `make eco1-clock-held` | fails unless ECO 1 kept every clock wire of the base, but for new branches on the clock nets that took new sinks (after the clock reports of both levels) |
 | `make equiv-earlier EARLIER_RTL=...` | the equivalence job of the synthesized netlist against an earlier release's RTL |
 | `make equiv` and `make equiv-routed` | the equivalence job of the base: scan-stitched netlist against the RTL, then routed netlist against the scan-stitched one (under a minute) |
 | `make eco1-equiv` | the same two steps for ECO 1: synthesized netlist against the patched RTL, then routed netlist against the synthesized one |
 | `make eco2-equiv` | the same for ECO 2 in three steps: the ECO 2 synthesized netlist against the ECO 2 RTL (`eco2-equiv-synth`), the ECO 1 netlist with the mapped patch against it (`eco2-equiv-patch`), then the routed netlist against the patched one (`eco2-equiv-routed`) |
 | `make eco2-patch-map`, `make eco2-patch-cases` | the LLR format patch mapped onto the spare cell types, and its cases against its RTL at gate level |
 | `make spare-maps` | the map of each level's spare cells in `runs/spares/` |
-| `make eco1-sweep-fails`, `make eco2-equiv-patch-fails`, `make eco2-equiv-routed-fails`, `make eco2-patch-cases-fails` | bad-input checks of the ECO stages, the second proof step and the patch's bench |
+| `make eco1-sweep-fails`, `make eco1-clock-held-fails`, `make eco2-equiv-patch-fails`, `make eco2-equiv-routed-fails`, `make eco2-patch-cases-fails` | bad-input checks of the ECO stages, the second proof step and the patch's bench |
 | `make eco1-equiv-direct` | the job straight from the patched RTL to the routed ECO 1 netlist, a listed miss (two hours, ends undecided) |
 | `make picture` and `make picture-final` | pictures of the placed and the routed base layout |
 | `make views` | the hand-off views of the base in `build/dewberry/views/`, with the top-level check |
