@@ -163,7 +163,8 @@ took two flops each. Spread before and after (clock report):
 
 No unchanged path lost slack from the moved wires here (table above, and
 sign-off's worst setup path is the base's, at the same +0.115 ns), but the
-requirement to hold the wires is not met: R4 stays open.
+requirement to hold the wires is not met: R4 stays open. (Run record
+ECO 9 later holds them and replaces this ECO 1 in release 2.0.)
 
 R4 trial on route-9 (not adopted)
 ---------------------------------
