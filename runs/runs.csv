@@ -28,7 +28,7 @@ equiv-2,2026-12-26,62bf0a5,equivalence,,,,,,,routed ECO 1 and ECO 2 netlists aga
 equiv-3,2026-12-26,aaf0874,equivalence,,,,,,,routed netlists against their RTL in two steps of the equivalence job: base stitched/RTL 24 s and routed/stitched 3 s; ECO 1 synthesized/RTL 28 s and routed/synthesized 5 s; ECO 2 25 s and 5 s; all EQUIVALENT; a bad routed netlist (two output drivers swapped) ends without an answer and fails; single job with the synthesized netlist as last hint: 85 undecided on each ECO in 3600 s
 release-3,2026-12-26,04f615d,sign-off,0.395,0.000,0.026,0,0,1205770,make signoff from a fresh clone with an empty home folder in 73 minutes: base ECO 1 and ECO 2 each SIGNOFF PASS with record equal and every own check passed including the two-step equivalence of each routed netlist with its RTL; routed netlists identical to the working build; base figures shown
 drc-extra-4,2026-12-26,43c0d85,sign-off,0.180,0.000,0.033,0,0,,kit's extra DRC rules on the ECO 1 GDS: the same decks as the ECO 2 run and no violation in 3723 s; 516 NW.b1 markers inside the SRAMs as in the other runs
-equiv-4,2026-12-26,43c0d85,equivalence,,,,,,,single job from the RTL straight to the routed ECO netlists without hints in 7200 s (8 threads on ECO 1, 4 on ECO 2): the same 3 undecided points each as at 5400 s; no difference
+equiv-4,2026-12-26,43c0d85,equivalence,,,,,,,"single job from the RTL straight to the routed ECO netlists without hints in 7200 s (8 threads on ECO 1, 4 on ECO 2): the same 3 undecided points each as at 5400 s; no difference"
 spares-1,2026-12-26,ad40114,trial,,,,,,,LLR format patch wired from the combiner's spares on the placed and routed base in nine trials: posterior add stage from 1.818 to -4.455 ns at first; 1.501 ns on a routed start with 4.5 ns kept
 route-7,2026-12-26,057ae55,sign-off,0.042,0.000,0.035,0,0,1231803,base 1.1 with 2200 spare cells in 56 islands; leaf clusters of 6; 4.5 ns kept on the posterior add stage; hold repair 0.05 ns; capacitance and slew repaired with 15% at global route; SIGNOFF PASS with --record
 eco-3,2026-12-26,ad40114,sign-off,0.016,0.000,0.036,0,0,1236931,ECO 1 on base 1.1: 592 cells added 247 removed 0 moved; 27 isolation buffers; worst unchanged path lost 23 ps on the stage's extraction; axil_clk spread 0.276 to 0.299 ns; SIGNOFF PASS with --record
@@ -46,7 +46,7 @@ eco-7,2026-12-26,d08bbdb,sign-off,0.115,0.000,0.035,0,0,1314244,ECO 1 on route-9
 eco-8,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,ECO 2 metal-only from the spares of route-9's ECO 1: 136 patch gates and 18 spare buffers; a first build at d08bbdb failed slew at two posterior SRAM data pins driven by an xnor2_1 spare and the stage now buffers such nets; 0 cells added moved or resized; power 88.9 mW; SIGNOFF PASS with --record
 eco-7-r4,2026-12-26,aced5fe,trial,0.115,,0.038,0,0,,ECO 1 on route-9 with the clock wires held (run record ECO 5's stage in a separate worktree): 2956 of 2985 clock nets kept their wiring and 41 were given up; sign-off slack +0.115 ns hold +0.038 ns; clk spread 0.596 ns and larger arrival shifts (median 21 ps against 9); not adopted
 drc-extra-7,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,,kit's extra DRC rules on the cumulative GDS of release 2.0 (ECO 2 on route-9's ECO 1): 862 rules and no marker in 3433 s
-release-6,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,make signoff on a fresh clone with an empty home folder: base ECO 1 and ECO 2 rebuilt byte-equal to the working build; every level SIGNOFF PASS with its record compared and every own check and view passed; run in several calls (disk full, memory limit, ECO 2's proof moved to three steps at 24ad503)
+release-6,2026-12-26,878f0f0,sign-off,0.077,0.000,0.035,0,0,1314244,"make signoff on a fresh clone with an empty home folder: base ECO 1 and ECO 2 rebuilt byte-equal to the working build; every level SIGNOFF PASS with its record compared and every own check and view passed; run in several calls (disk full, memory limit, ECO 2's proof moved to three steps at 24ad503)"
 release-7,2026-12-27,e0fcf74,sign-off,0.077,0.000,0.032,0,0,1314244,release bars (--release) on base ECO 1 and ECO 2 of release 2.0 in the working build: SIGNOFF PASS on all three levels
 eco-9-a,2026-12-27,fd36fd1,trial,0.130,,0.046,0,0,,ECO 1 on route-9 in a worktree with dont_touch on the clock nets during the route (stage extraction figures): 24 clock nets with unchanged sinks still rewired; not adopted
 eco-9-b,2026-12-27,fd36fd1,trial,,,,0,11,,ECO 1 on route-9 in a worktree with every untouched clock net special during the route (run record ECO 5's stage) and new cells off clock Metal1: first route ended at 11 violations at pins under clock Metal2 wires; stopped
