@@ -140,7 +140,11 @@ A block is 512 beats, and the beat with ``tlast`` must be beat 511. The
 framing rules are in the specification (section Block and pass schedule).
 ``s_axis_tready`` is 1 while a bank can take the beat. It falls when both
 banks hold blocks that are not yet processed, and while the core is in
-reset. No beat is lost or taken twice.
+reset. While the other bank holds a block, ``s_axis_tready`` is also 0 in
+the cycle after each cycle in which it could take beat 511, because the
+packer sees a beat one cycle after it moves. A late beat 511 therefore waits
+at most one cycle, and a beat 511 without ``tlast`` is followed by one cycle
+at 0. No beat is lost or taken twice.
 
 Egress
 ~~~~~~
@@ -148,7 +152,9 @@ Egress
 After the last pass of a block, the egress sends ``256 >> REPEAT_LOG2``
 words, one for each symbol in order, with ``m_axis_tlast`` on the last. The
 count uses the block's own ``REPEAT_LOG2``, copied at the block's start.
-With ``m_axis_tready`` held at 1, words leave one per cycle. A stall of any
+With ``m_axis_tready`` held at 1, a frame leaves at four words in every five
+cycles (``m_axis_tvalid`` is 0 for one cycle after every fourth word), and a
+queued frame follows after five cycles with ``m_axis_tvalid`` at 0. A stall of any
 length loses nothing. A stall of about a pass or more holds the sequencer
 (see `Interlocks and ordering`_).
 
@@ -215,7 +221,32 @@ to ``4'b1111``. Bits of a register above its field read as 0.
      - RO
      - 3:0
      - 0
-     - bit 0: a block is in process. Bits 1 and 2: bank 0 and bank 1 hold a block. Bit 3: a drain is in progress or queued
+     - bit 0: a block is in process, from its start to the end of its last pass. Bits 1 and 2: bank 0 and bank 1 hold a block, from the block's landing after its last beat to the end of its last pass; a partly filled bank shows no bit. Bit 3: a drain is in progress or queued. The first block after a core reset fills bank 0, and later blocks alternate between the banks. A full bank that waits in ``IDLE`` for a busy posterior buffer shows its bank bit without bit 0 (``0xE`` with two drains queued)
+
+``STATUS``, ``BLOCK_COUNT`` and ``DROP_COUNT`` pass through two ``clk``
+registers before the register file. A read shows an event when its address
+handshake comes at least the lag below after the ``clk`` edge of the event,
+and returns the value before the event when it comes earlier. Address
+handshakes fall on ``axil_clk`` edges, every other ``clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Event at the ports
+     - Lag in ``clk`` cycles
+   * - ``STATUS`` bit 1 or 2
+     - the beat 511 with ``tlast`` that completes a block
+     - 8
+   * - ``DROP_COUNT``
+     - the beat that drops a block
+     - 1
+   * - ``STATUS`` bit 3 (when no other drain is queued)
+     - the last word of a drain moves
+     - 2
+   * - ``BLOCK_COUNT``
+     - the end of the block's last pass, 20 cycles before its first word's ``m_axis_tvalid`` rises
+     - 0 after the end of the pass, so every read from the rise of that ``m_axis_tvalid`` on shows it
 
 Responses:
 
@@ -237,7 +268,7 @@ Responses:
    * - Write of an illegal value, including nonzero bits above the field
      - ``SLVERR``
      - none
-   * - Write to ``BEAM_THRESHOLD``
+   * - Write to ``BEAM_THRESHOLD`` with ``wstrb`` ``4'b1111``
      - ``OKAY``
      - none
    * - Write to another RO register or any other offset
@@ -264,6 +295,8 @@ Interlocks and ordering
      - Outcome
    * - A read and a write of one register complete their address handshakes in the same ``axil_clk`` cycle
      - The read returns the value before the write.
+   * - A read and writes of one register whose handshakes meet in any other way
+     - The read returns the value after every write answered before its address handshake, and the value before any write whose address or data handshake comes in the same cycle or later. Between these, it returns either.
    * - A configuration write while a block is processed
      - The block keeps the values that it copied at its start. The next block to start takes the new value.
    * - Writes of several fields between two blocks
@@ -289,11 +322,11 @@ Resets
      - What it leaves
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - packer and both banks (their blocks are lost), sequencer (back to ``INIT``, which rewrites every estimate store with its reset word in 64 cycles), posterior buffer selection, egress, ``BLOCK_COUNT``, ``DROP_COUNT``
+     - packer and both banks (their blocks are lost), sequencer (back to ``INIT``, which rewrites every estimate store with its reset word in 64 cycles), posterior buffer selection, egress, ``BLOCK_COUNT``, ``DROP_COUNT``. A read whose address handshake comes less than 3 ``clk`` cycles after ``rst_n`` falls can return the count before the reset.
      - the configuration registers
    * - ``axil_rst_n`` alone
      - 4 ``axil_clk`` cycles (8 ``clk`` cycles)
-     - the four configuration fields to their reset values, and the AXI4-Lite channels (a transfer in progress is lost). ``BLOCK_COUNT`` and ``DROP_COUNT`` belong to the core and keep counting
+     - the four configuration fields to their reset values, and the AXI4-Lite channels (a transfer in progress is lost). A write whose address and data were both taken before the reset can still set its field for one ``axil_clk`` cycle before the reset value, and a block that starts then copies it. ``BLOCK_COUNT`` and ``DROP_COUNT`` belong to the core and keep counting
      - the core, which goes on with the configuration it copied and takes the reset values at the next block start
 
 While a reset is asserted, and until its synchronizer releases it, the

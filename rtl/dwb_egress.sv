@@ -103,8 +103,8 @@ module dwb_egress (
   end
 
   // Issue reads while the FIFO has room for their data
-  // A slot is reserved from the read until its word leaves the FIFO, and four slots
-  // cover the three-cycle read loop at one word a cycle.
+  // A slot is reserved from the read until its word leaves the FIFO, and the check sees
+  // a freed slot a cycle after the pop, so words leave four in every five cycles.
   assign issue = queue_valid_q[0]
                & (issue_address_q != queue_count_q[0])
                & (reserved_q != 3'(DEPTH));
