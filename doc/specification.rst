@@ -405,7 +405,7 @@ Interlocks
 
 A buffer is busy from the end of a block's last pass, which wrote it, until
 the egress has sent its last word. The egress queues up to two such drains.
-The sequencer holds a pass start in two cases:
+The sequencer holds a pass start in three cases:
 
 * The pass would write a busy buffer. This happens only when the decoder
   stalls for about a whole pass.
@@ -438,6 +438,16 @@ starts of consecutive blocks, divided by the pass count, must not exceed
 1,088 cycles. Blocks follow each other with no idle cycle when the next bank
 is full by the end of the last pass. A bank takes 512 beats, which at one
 beat a cycle arrives well within one pass.
+
+Latency
+~~~~~~~
+
+When the sequencer waits in ``IDLE`` and no interlock holds it, a block
+starts 8 ``clk`` cycles after its beat 511 moves: the first cycle of its
+first gap follows the 8th edge. ``m_axis_tvalid`` of the block's first word
+rises 20 cycles after the end of its last pass. With ``PASS_COUNT`` 1 and
+16-entry segments, the first word is therefore valid ``8 + 1,088 + 20 =
+1,116`` cycles after beat 511 moves.
 
 Functional changes
 ------------------
