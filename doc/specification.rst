@@ -33,6 +33,51 @@ rate and power for each beam and that segment. After the last pass, the
 egress drains the posteriors on the 32-bit egress stream, while the next
 block is already being processed.
 
+Tracking range
+~~~~~~~~~~~~~~
+
+The store keeps the estimates across blocks, and every pass rewrites them
+from its own block, so the estimates follow the channel only while the
+blocks carry it. Run record Tracking 1 gives the counts below from the
+reference model, which the testbench compares with the RTL bit for bit on
+its own cases. The runs use BPSK, Gaussian noise of
+20 on each part of every sample, beam phases within 20 to 60 degrees of 0,
+from a core reset, the reset configuration unless named, ten trials a case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - Beam amplitude 20 to 60
+     - tracked (3 of 1,440 decisions wrong at 20, none above)
+   * - Beam amplitude 10
+     - lost after the first block (696 of 1,440 wrong). Gains measured at
+       this level are a few hundred, and they shrink with soft symbols below
+       full scale, so ``w`` is about 1 or less and the floor's bias of -0.5
+       for each beam is as large as the signal. ``NOISE_SCALE`` 255 leaves
+       113 of 1,440 wrong, ``REPEAT_LOG2`` 8 11 of 90
+   * - Carrier drift between blocks
+     - followed up to 0.05 turn a block with no error; 0.1 turn a block
+       leaves 9% wrong, and 0.15 turn a block loses the channel in every
+       trial
+   * - A block without the carrier: all-zero samples, ``NOISE_SCALE`` 0 (a
+       legal value), or full-scale noise
+     - lost, and still lost eight blocks later (78, 90 and 31 of 160 wrong
+       in the last block). The empty block rewrites every gain with 0 or
+       with noise; the next block's first pass then decides on ``z`` = 0
+       and each segment's gain returns with the sign of its own data. Beam
+       exclusion does not prevent it
+   * - A change of ``SEG_LEN_LOG2`` to a longer segment
+     - lost in 2 of 10 trials from 4 to 7 and 3 of 10 from 4 to 8, since the
+       longer segment starts from word 0, whose rate was estimated over the
+       shorter one. 4 to 5, 4 to 6, 6 to 8 and 8 to 4 kept the channel
+
+A block without the carrier, a block with ``NOISE_SCALE`` 0 and a change of
+``SEG_LEN_LOG2`` to a longer segment leave estimates with no phase
+reference: assert ``rst_n``, which restores the reset words, before the
+carrier's next block. The requirements give no tracking figure to meet.
+
 Sizes
 -----
 
