@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/dewberry.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-signoff ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
+.PHONY: ci ci-model ci-latency ci-signoff ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
 
-ci: ci-model ci-signoff ci-flow equiv ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
+ci: ci-model ci-latency ci-signoff ci-flow equiv ci-early ci-check-fails ci-eco1 ci-eco2 ci-eco-patch-fails ci-llr-patch
 	@echo "ci: every step passed"
 
 # Reference model and generated cases
@@ -15,6 +15,11 @@ ci-model:
 	python3 model/gen_cases.py --check
 	python3 model/gen_cases.py --check --revision eco1
 	python3 model/gen_cases.py --check --revision eco2
+
+# Cycle figures of the documents on the RTL, and the bench on wrong figures
+ci-latency:
+	@echo "ci: latency and register lag figures"
+	$(MAKE) latency-check latency-check-fails
 
 # Testbench, coverage and mutants on the RTL
 ci-signoff:

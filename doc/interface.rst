@@ -228,6 +228,7 @@ registers before the register file. A read shows an event when its address
 handshake comes at least the lag below after the ``clk`` edge of the event,
 and returns the value before the event when it comes earlier. Address
 handshakes fall on ``axil_clk`` edges, every other ``clk`` edge.
+``make latency-check`` measures these lags and the egress rate on the RTL.
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,29 @@ xcheck-netlist:
 	python3 scripts/sim_check.py --log $(CHECK_DIR)/xcheck_netlist.log --pass-line "XCHECK PASS" \
 	    --timeout $(SIM_TIMEOUT_S) -- $(SIM_FOUR_STATE) xcheck_tb tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(SIM_KIT_MODELS)
 
+# Cycle figures of the interface page and the specification (egress rate,
+# latency, and the lag of STATUS, BLOCK_COUNT and DROP_COUNT behind events
+# at the ports), measured on the RTL and compared with the stated values
+.PHONY: latency-check latency-check-fails
+
+LATENCY_RTL ?= $(XCHECK_RTL)
+
+latency-check:
+	python3 scripts/sim_check.py --log $(CHECK_DIR)/latency.log --pass-line "LATENCY PASS" \
+	    --timeout $(SIM_TIMEOUT_S) -- $(SIM_FOUR_STATE) latency_tb tests/latency/latency_tb.sv $(LATENCY_RTL) \
+	    $(SIM_KIT_MODELS)
+
+# Show that the bench fails when every stated figure is one cycle off and
+# reads are checked one edge late
+latency-check-fails:
+	@mkdir -p $(CHECK_DIR)
+	if python3 scripts/sim_check.py --log $(CHECK_DIR)/latency_bad.log --pass-line "LATENCY PASS" \
+	    --timeout $(SIM_TIMEOUT_S) -- $(SIM_FOUR_STATE) latency_tb tests/latency/latency_tb.sv $(LATENCY_RTL) \
+	    $(SIM_KIT_MODELS) +expect_shift=1 +read_edge=2 > $(CHECK_DIR)/latency_bad.out 2>&1; then \
+	    cat $(CHECK_DIR)/latency_bad.out; echo "latency: the bench passed figures one cycle off"; exit 1; fi
+	grep -c "latency: FAIL .*stated" $(CHECK_DIR)/latency_bad.log
+	grep -c "latency: FAIL read" $(CHECK_DIR)/latency_bad.log
+
 # Clock insertion and spread of both trees at every corner of the final
 # layout, on the parasitics that the sign-off run extracted
 CLOCK_SPEF_DIR ?= build/signoff_full/parasitics

@@ -173,7 +173,7 @@ their versions in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests and cases of all three levels, testbench with coverage and mutants of the base and both ECO revisions, flow through scan stitching, equivalence of the stitched netlist with the RTL, early sign-off of the base and of both ECO netlists, the LLR patch's cases and its proof, and the bad-input checks |
+| `make ci` | the test command: model tests and cases of all three levels, the latency and register lag figures of the documents on the RTL, testbench with coverage and mutants of the base and both ECO revisions, flow through scan stitching, equivalence of the stitched netlist with the RTL, early sign-off of the base and of both ECO netlists, the LLR patch's cases and its proof, and the bad-input checks |
 | `make place` | synthesis and layout of the base through detailed placement, spare cells included |
 | `make gds` | the routed and streamed base layout |
 | `make eco1` | ECO 1 on the routed base, to GDS |
