@@ -228,7 +228,9 @@ registers before the register file. A read shows an event when its address
 handshake comes at least the lag below after the ``clk`` edge of the event,
 and returns the value before the event when it comes earlier. Address
 handshakes fall on ``axil_clk`` edges, every other ``clk`` edge.
-``make latency-check`` measures these lags and the egress rate on the RTL.
+``make latency-check`` measures these lags on the RTL, with the egress rate,
+the ingress ready around beat 511, the bank order, ``STATUS`` ``0xE`` with
+two drains queued and the reads after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +325,7 @@ Resets
      - What it leaves
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - packer and both banks (their blocks are lost), sequencer (back to ``INIT``, which rewrites every estimate store with its reset word in 64 cycles), posterior buffer selection, egress, ``BLOCK_COUNT``, ``DROP_COUNT``. A read whose address handshake comes less than 3 ``clk`` cycles after ``rst_n`` falls can return the count before the reset.
+     - packer and both banks (their blocks are lost), sequencer (back to ``INIT``, which rewrites every estimate store with its reset word in 64 cycles), posterior buffer selection, egress, ``BLOCK_COUNT``, ``DROP_COUNT``. A read whose address handshake comes 2 or more ``clk`` cycles after ``rst_n`` falls returns 0; one that comes earlier can return the count before the reset.
      - the configuration registers
    * - ``axil_rst_n`` alone
      - 4 ``axil_clk`` cycles (8 ``clk`` cycles)

@@ -28,8 +28,8 @@ commands below repeat each case.
    * - Latency and register lags (``make latency-check``)
      - the stated figures one cycle off, and reads checked against the
        value one edge late (``make latency-check-fails``)
-     - 11 figure misses (``latency: FAIL ... stated ...``) and one read
-       miss, then ``LATENCY FAIL``. ``make ci`` repeats it on every landing
+     - 19 figure misses (``latency: FAIL ... stated ...``) and two read
+       misses, then ``LATENCY FAIL``. ``make ci`` repeats it on every landing
    * - Stage margins (``scripts/margin_check.tcl``)
      - the final layout timed with a copy of the functional constraints at
        6.0 ns
