@@ -163,8 +163,8 @@ picture-final: $(BUILD)/final.def
 # ECO 1. A failure at any level fails the target, after every level has run.
 SIGNOFF_CONFIG ?= signoff/dewberry.toml
 SIGNOFF_OUT ?= build/signoff_full
-OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report margin-check equiv equiv-routed
-ECO_OWN_CHECKS ?= check-floorplan-final scan-shift-final xcheck clock-report margin-check
+OWN_CHECKS ?= check-floorplan check-floorplan-final scan-shift-final xcheck clock-report clock-window margin-check equiv equiv-routed
+ECO_OWN_CHECKS ?= check-floorplan-final scan-shift-final xcheck clock-report clock-window margin-check
 # Checks of one level alone, after its clock report
 eco1_OWN_CHECKS = eco1-clock-held
 eco2_OWN_CHECKS =

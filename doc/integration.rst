@@ -78,10 +78,60 @@ Clocks and resets
 -----------------
 
 ``axil_clk`` must come from the chip's divide-by-two of ``clk``, with its
-rising edges aligned to every other ``clk`` edge. The block times every path
-between the two clocks as an ordinary single-cycle path and has no
-synchronizer between them, so a skew between the two clock ports at the
-block's boundary eats directly into those paths. Balance them at the top.
+rising edges aligned to every other ``clk`` edge. Inside the block,
+registers on one clock feed registers on the other, with no synchronizer
+between them: the configuration fields feed the sequencer's block copy and
+state, and ``BLOCK_COUNT``, ``DROP_COUNT`` and ``STATUS`` feed the read data
+register. The block times these paths as ordinary single-cycle paths with
+both clocks aligned at the pins. The Liberty views are a timing model of
+the port arcs and do not carry these paths, so the chip's timing with the
+views cannot see them.
+
+A skew between the two clock pins eats directly into those paths. The
+chip's divide-by-two makes ``axil_clk`` trail ``clk`` unless the chip
+compensates for it. A skew beyond the window below would show only in
+silicon: a configuration copied wrong at a block start (for example
+``PASS_COUNT`` 3 to 4 copied as 7 or 0), or a counter read that mixes two
+values. The chip must keep the arrival of its divided clock at ``axil_clk``
+within this window of the arrival of ``clk`` at its pin, at every corner.
+
+.. list-table:: Arrival of ``axil_clk`` at its pin against ``clk``
+   :header-rows: 1
+
+   * - Revision
+     - Slow 1.08 V 125 C: late by at most
+     - Slow: early by at most
+     - Fast 1.32 V -40 C: late by at most
+     - Fast: early by at most
+   * - Base
+     - 0.490 ns
+     - 0.758 ns
+     - 0.164 ns
+     - 0.239 ns
+   * - ECO 1
+     - 0.558 ns
+     - 0.747 ns
+     - 0.183 ns
+     - 0.249 ns
+   * - ECO 2
+     - 0.558 ns
+     - 0.747 ns
+     - 0.183 ns
+     - 0.249 ns
+
+Each figure is the worst setup or hold slack of the paths between the two
+clocks in the signed-off layout, on its sign-off parasitics (run record
+Clock window 1, ``make clock-window``). A late ``axil_clk`` takes from the
+hold slack of the paths from ``clk`` (``BLOCK_COUNT`` and ``DROP_COUNT`` into
+the read data register) and from the setup slack of the paths to ``clk``;
+an early one takes from the other two, and the hold slack of the
+configuration fields into the sequencer's block copy binds it. The fast
+corner binds both ways, so the chip must hold the divided clock within
+0.164 ns late and 0.239 ns early of ``clk`` at the pins for the base, and
+within 0.183 ns and 0.249 ns for the ECO revisions; a chip that may carry
+any revision keeps to the base's. The figures keep the
+constraints' clock uncertainty (0.22 ns for setup, 0.05 ns for hold) as
+margin. The typical corner lies between (0.297 and 0.404 ns for the base).
 
 Both resets are active low and asynchronous at the pins. The minimum
 lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``axil_clk`` cycles for

@@ -82,6 +82,32 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 
 # Setup slack kept on the lane weight and posterior add stages, at the slow
 # corner of the final layout with the sign-off parasitics
+# Window for the arrival of axil_clk against clk at the pins, from the
+# worst paths between the two clocks at every corner
+.PHONY: clock-window clock-window-fails $(addprefix clock-window-,$(CLOCK_CORNERS))
+
+clock-window: $(addprefix clock-window-,$(CLOCK_CORNERS))
+
+$(addprefix clock-window-,$(CLOCK_CORNERS)): clock-window-%:
+	@mkdir -p $(CHECK_DIR)
+	BUILD=$(BUILD) SDC=$(SDC) FINAL_CORNER=$* FINAL_SPEF=$(CLOCK_SPEF_DIR)/$*.spef \
+	    WINDOW_REPORT=$(CHECK_DIR)/window_$*.txt \
+	    $(OPENROAD) scripts/clock_window.tcl > $(CHECK_DIR)/window_$*.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/window_$*.log; exit 1; }
+	@cat $(CHECK_DIR)/window_$*.txt
+
+# Show that the window report fails when axil_clk arrives 1 ns after clk,
+# beyond the window, at the fast corner
+clock-window-fails:
+	@mkdir -p $(CHECK_DIR)/window_bad
+	{ echo "source $(abspath $(SDC))"; echo "set_clock_latency -source 1.0 [get_clocks axil_clk]"; } \
+	    > $(CHECK_DIR)/window_bad/late_axil_clk.sdc
+	if BUILD=$(BUILD) SDC=$(CHECK_DIR)/window_bad/late_axil_clk.sdc FINAL_CORNER=fast_1p32V_m40C \
+	    FINAL_SPEF=$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef WINDOW_REPORT=$(CHECK_DIR)/window_bad/window.txt \
+	    $(OPENROAD) scripts/clock_window.tcl > $(CHECK_DIR)/window_bad/window.log 2>&1; then \
+	    cat $(CHECK_DIR)/window_bad/window.log; echo "window: the report passed a late axil_clk"; exit 1; fi
+	grep "window: FAIL" $(CHECK_DIR)/window_bad/window.log
+
 .PHONY: margin-check
 
 WEIGHT_RESERVE_NS ?= 0.8
