@@ -30,6 +30,12 @@ commands below repeat each case.
        value one edge late (``make latency-check-fails``)
      - 19 figure misses (``latency: FAIL ... stated ...``) and two read
        misses, then ``LATENCY FAIL``. ``make ci`` repeats it on every landing
+   * - Clock window (``make clock-window``)
+     - the base at the fast corner with ``axil_clk`` given 1.0 ns of source
+       latency (``make clock-window-fails``)
+     - hold -0.836 ns from ``clk`` into ``axil_clk``, then ``window: FAIL the
+       clocks as constrained lie outside the window at fast_1p32V_m40C``,
+       exit 1 (runs/window-1.rst)
    * - Stage margins (``scripts/margin_check.tcl``)
      - the final layout timed with a copy of the functional constraints at
        6.0 ns

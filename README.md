@@ -17,8 +17,11 @@ column, and the keep-out at the southeast corner.
 
 ## Release 2.0
 
-Release 2.0 is commit `5b4511a`; the commits after it change documents
-only. It recovers power in a new base and makes both ECOs again on it: base 2.0 (route-9) with 95 clock gates instantiated
+Release 2.0 is commit `5b4511a`. The commits after it change documents, one
+RTL comment (same line count, byte-equal netlist) and the project's own
+checks and reports, not the design, constraints or flow; `make signoff` on a
+fresh clone of a later commit rebuilt and signed off the same layouts
+(runs/window-1.rst, runs/signoff-8.rst). It recovers power in a new base and makes both ECOs again on it: base 2.0 (route-9) with 95 clock gates instantiated
 in the RTL, ECO 1 made on it with new cells on every mask and with every
 clock wire of the base held (R4), and ECO 2 wired from the spare cells as
 a metal-only change. Each level gave SIGNOFF PASS in its `--record` run
@@ -61,6 +64,7 @@ layouts. Release 1.1's are from its README and run records.
 | Clock gates, all instantiated in the RTL | | 22 | 22 | 95 | 95 | 95 |
 | Clock wires held by ECO 1 (R4, `make eco1-clock-held`) | every clock net of the base, but new branches on the nets that took new sinks | | | | pass: 2,969 kept, 16 grown, 0 changed | |
 | Scan | 8 chains, every flop | pass | pass | pass | pass | pass |
+| Window for `axil_clk` against `clk` at the pins, fast (`make clock-window`, runs/window-1.rst) | none set; the chip keeps its divided clock within it | | | 0.164 ns late, 0.239 ns early | 0.183 and 0.249 ns | 0.183 and 0.249 ns |
 | Testbench (locked), coverage, mutants | sign-off bars at three draws | pass | pass | pass: 29, 27 and 27 of 30, 18, 18 and 16 of 20 (runs/mutants-2.rst) | pass | pass |
 
 Power by class, from the sign-off power reports (`scripts/power_breakdown.py`;
@@ -131,6 +135,19 @@ runs/eco-9.rst, checked by `make eco1-clock-held`); base 2.0, ECO 1 and the
 metal-only ECO 2 each at SIGNOFF PASS with its power goal and every own
 check (runs/route-9.rst, runs/eco-9.rst, runs/eco-10.rst).
 
+Closed in the documents of release 2.0, with no change to its netlist or
+layouts: the egress rate of four words in five cycles and the ingress ready
+around beat 511 (interface page); the `STATUS` rules, the lag of `STATUS`,
+`BLOCK_COUNT` and `DROP_COUNT` behind events at the ports, reads that
+overlap writes, and reads and writes near a reset (interface page); the
+latency from beat 511 to the first egress word (specification, Latency);
+the cycle figures among these are measured on the RTL by `make
+latency-check`, which `make ci` runs; the
+tracking range of the estimate loop (specification, Tracking range, from
+runs/tracking-1.rst); and the window in which the chip must keep `axil_clk`
+against `clk` at the pins (integration notes, Clocks and resets, from
+runs/window-1.rst, rebuilt by `make clock-window` inside `make signoff`).
+
 Open:
 
 * Holding ECO 1's clock wires let new signal wires take the tracks beside
@@ -158,6 +175,13 @@ Open:
   was an SRAM read (runs/reset-1.rst).
 * The kit's extra DRC rules ran on the cumulative GDS of release 2.0 only
   (no marker), not on its base or ECO 1 GDS (runs/drc-extra-1.rst).
+* The tracking range comes from the reference model alone, for BPSK at
+  one noise level and one seed (runs/tracking-1.rst); the RTL was not run
+  on those inputs. The outcome of a write taken just before `axil_rst_n`
+  and of reads and writes of one register that overlap are stated on the
+  interface page without a check of their own; `make latency-check`
+  measures the other new cycle figures. The clock window covers a constant offset
+  between the pins, not jitter beyond the constraints' uncertainty.
 * From earlier releases: the equivalence job straight from the RTL to a
   routed ECO netlist does not finish (`signoff/pending`); the ECO gate
   counts are above the plan's estimates; `LANES` is fixed at 4 and the
@@ -178,7 +202,10 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make gds` | the routed and streamed base layout |
 | `make eco1` | ECO 1 on the routed base, to GDS |
 | `make eco2` | ECO 2 from the spare cells of the routed ECO 1, to GDS, as a metal-only change |
-| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, stage margins, equivalence in two steps, and ECO 1's held clock wires) and the views |
+| `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, clock window, stage margins, equivalence in two steps, and ECO 1's held clock wires) and the views |
+| `make clock-window` | the window for `axil_clk` against `clk` at the pins, from the worst paths between the clocks at each corner, on a level's sign-off parasitics |
+| `make latency-check` | the cycle figures of the interface page and the specification, measured on the RTL |
+| `cd model && python3 tracking_range.py` | the tracking range of the estimate loop on the reference model (runs/tracking-1.rst) |
 | `make power-activity`, `python3 scripts/power_breakdown.py` | the register activity of the workload beside the locked testbench, and the power of a sign-off run by class, unit and clock branch |
 | `python3 scripts/clock_shift.py` | the clock nets whose sinks or wiring differ between two layouts, and the arrival shift at their sinks, from the clock report's arrival lists |
 | `make eco1-clock-held` | fails unless ECO 1 kept every clock wire of the base, but for new branches on the clock nets that took new sinks (after the clock reports of both levels) |
@@ -188,6 +215,7 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make eco2-equiv` | the same for ECO 2 in three steps: the ECO 2 synthesized netlist against the ECO 2 RTL (`eco2-equiv-synth`), the ECO 1 netlist with the mapped patch against it (`eco2-equiv-patch`), then the routed netlist against the patched one (`eco2-equiv-routed`) |
 | `make eco2-patch-map`, `make eco2-patch-cases` | the LLR format patch mapped onto the spare cell types, and its cases against its RTL at gate level |
 | `make spare-maps` | the map of each level's spare cells in `runs/spares/` |
+| `make latency-check-fails`, `make clock-window-fails` | bad-input checks of the latency bench and the clock window report |
 | `make eco1-sweep-fails`, `make eco1-clock-held-fails`, `make eco2-equiv-patch-fails`, `make eco2-equiv-routed-fails`, `make eco2-patch-cases-fails` | bad-input checks of the ECO stages, the second proof step and the patch's bench |
 | `make eco1-equiv-direct` | the job straight from the patched RTL to the routed ECO 1 netlist, a listed miss (two hours, ends undecided) |
 | `make picture` and `make picture-final` | pictures of the placed and the routed base layout |
