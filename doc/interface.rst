@@ -154,8 +154,8 @@ words, one for each symbol in order, with ``m_axis_tlast`` on the last. The
 count uses the block's own ``REPEAT_LOG2``, copied at the block's start.
 With ``m_axis_tready`` held at 1, a frame leaves at four words in every five
 cycles (``m_axis_tvalid`` is 0 for one cycle after every fourth word), and a
-queued frame follows after five cycles with ``m_axis_tvalid`` at 0. A stall of any
-length loses nothing. A stall of about a pass or more holds the sequencer
+queued frame follows after five cycles with ``m_axis_tvalid`` at 0. A stall
+of any length loses nothing. A stall of about a pass or more holds the sequencer
 (see `Interlocks and ordering`_).
 
 Registers

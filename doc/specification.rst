@@ -40,9 +40,10 @@ The store keeps the estimates across blocks, and every pass rewrites them
 from its own block, so the estimates follow the channel only while the
 blocks carry it. Run record Tracking 1 gives the counts below from the
 reference model, which the testbench compares with the RTL bit for bit on
-its own cases. The runs use BPSK, Gaussian noise of
-20 on each part of every sample, beam phases within 20 to 60 degrees of 0,
-from a core reset, the reset configuration unless named, ten trials a case.
+its own cases. The runs use BPSK on I, beam amplitudes in sample units (the
+8-bit parts), Gaussian noise of 20 on each part of every sample, beam
+phases within 20 to 60 degrees of 0, a core reset first, the reset
+configuration unless named, and ten trials a case.
 
 .. list-table::
    :header-rows: 1
