@@ -713,3 +713,65 @@ layout, rows 54 to 57 are faults found while closing base 2.0, and rows
        same layout before the recorded build; ``make signoff`` from a clean
        clone runs the base's sign-off first.
      - Run records ECO 9 (first build) and Sign-off 7
+   * - 66
+     - The interface page said that words leave one per cycle with
+       ``m_axis_tready`` at 1. The egress frees a FIFO slot for a new read
+       one cycle after the pop, so a frame leaves at four words in five
+       cycles (319 cycles for 256 words), and a queued frame follows after
+       five cycles without a valid word. Nothing is lost.
+     - Low
+     - The page and the comment above the read issue state the rate as
+       built.
+     - ``make latency-check``
+   * - 67
+     - The interface page was silent on ``s_axis_tready`` around beat 511
+       while the other bank holds a block: it is 0 in every cycle after one
+       in which beat 511 could have moved, and for one cycle after a beat
+       511 without ``tlast``.
+     - Low
+     - The Ingress section states both, and that a late beat 511 waits at
+       most one cycle.
+     - ``make latency-check``
+   * - 68
+     - The register pages left out or misstated what a user sees: a
+       response row for ``BEAM_THRESHOLD`` that disagreed with the strobe
+       rule; which bank a block takes and when the ``STATUS`` bits are 1;
+       the lag of ``STATUS``, ``BLOCK_COUNT`` and ``DROP_COUNT`` behind
+       events at the ports; reads that overlap writes other than in one
+       cycle; a write taken just before ``axil_rst_n``; reads of the
+       counters near ``rst_n``.
+     - Low
+     - The Registers, Interlocks and ordering, and Resets sections state
+       each as the design behaves.
+     - ``make latency-check`` (lags, bank order, ``STATUS`` ``0xE``, reads
+       after ``rst_n``); the write before ``axil_rst_n`` and the overlaps
+       have no check of their own
+   * - 69
+     - No document gave the tracking range. A block without the carrier,
+       a block with ``NOISE_SCALE`` 0 (a legal value) or a change to a
+       longer segment can leave the estimates with no phase reference
+       until a core reset, and beams of amplitude 10 are not tracked.
+     - Medium
+     - The specification's Tracking range gives the range and asks for
+       ``rst_n`` before the carrier's next block after such an event.
+     - Run record Tracking 1 (reference model only)
+   * - 70
+     - No document gave the latency from beat 511 to the block's start or
+       from the end of the last pass to the first egress word.
+     - Low
+     - The specification's Latency gives 8 and 20 cycles.
+     - ``make latency-check``
+   * - 71
+     - The integration notes asked the chip to balance the two clocks
+       without a figure, while the views do not carry the paths between
+       them; a skew beyond their slack would show only in silicon.
+     - Medium
+     - The notes give the window for ``axil_clk`` against ``clk`` at the
+       pins for each level and corner; ``make signoff`` reports it.
+     - Run record Clock window 1; ``make clock-window``
+   * - 72
+     - The specification's Interlocks announced two cases in which a pass
+       start is held and listed three.
+     - Low
+     - It says three.
+     - Reading
