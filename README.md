@@ -21,8 +21,10 @@ Release 2.0 is commit `5b4511a`. The commits after it change documents, one
 RTL comment (same line count, byte-equal netlist) and the project's own
 checks and reports, not the design, constraints or flow; `make signoff` on a
 fresh clone of a later commit rebuilt and signed off the same layouts
-(runs/window-1.rst, runs/signoff-8.rst). It recovers power in a new base and makes both ECOs again on it: base 2.0 (route-9) with 95 clock gates instantiated
-in the RTL, ECO 1 made on it with new cells on every mask and with every
+(runs/window-1.rst, runs/signoff-8.rst).
+
+Release 2.0 recovers power in a new base and makes both ECOs again on it:
+base 2.0 (route-9) with 95 clock gates instantiated in the RTL, ECO 1 made on it with new cells on every mask and with every
 clock wire of the base held (R4), and ECO 2 wired from the spare cells as
 a metal-only change. Each level gave SIGNOFF PASS in its `--record` run
 with its power goal, with every own check passing (runs/route-9.rst,
@@ -142,8 +144,8 @@ around beat 511 (interface page); the `STATUS` rules, the lag of `STATUS`,
 overlap writes, and reads and writes near a reset (interface page); the
 latency from beat 511 to the first egress word (specification, Latency);
 the cycle figures among these are measured on the RTL by `make
-latency-check`, which `make ci` runs; the
-tracking range of the estimate loop (specification, Tracking range, from
+latency-check`, which `make ci` runs; the tracking range of the estimate
+loop (specification, Tracking range, from
 runs/tracking-1.rst); and the window in which the chip must keep `axil_clk`
 against `clk` at the pins (integration notes, Clocks and resets, from
 runs/window-1.rst, rebuilt by `make clock-window` inside `make signoff`).
@@ -180,8 +182,8 @@ Open:
   on those inputs. The outcome of a write taken just before `axil_rst_n`
   and of reads and writes of one register that overlap are stated on the
   interface page without a check of their own; `make latency-check`
-  measures the other new cycle figures. The clock window covers a constant offset
-  between the pins, not jitter beyond the constraints' uncertainty.
+  measures the other new cycle figures. The clock window covers a constant
+  offset between the pins, not jitter beyond the constraints' uncertainty.
 * From earlier releases: the equivalence job straight from the RTL to a
   routed ECO netlist does not finish (`signoff/pending`); the ECO gate
   counts are above the plan's estimates; `LANES` is fixed at 4 and the
