@@ -248,7 +248,7 @@ two drains queued and the reads after a core reset.
      - the last word of a drain moves
      - 2
    * - ``BLOCK_COUNT``
-     - the end of the block's last pass, 20 cycles before its first word's ``m_axis_tvalid`` rises
+     - the end of the block's last pass, 20 cycles before its first word's ``m_axis_tvalid`` rises when no other drain is in progress or queued
      - 0 after the end of the pass, so every read from the rise of that ``m_axis_tvalid`` on shows it
 
 Responses:

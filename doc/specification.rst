@@ -491,10 +491,10 @@ Latency
 When the sequencer waits in ``IDLE`` and no interlock holds it, a block
 starts 8 ``clk`` cycles after its beat 511 moves: the first cycle of its
 first gap follows the 8th edge. ``m_axis_tvalid`` of the block's first word
-rises 20 cycles after the end of its last pass. With ``PASS_COUNT`` 1 and
-16-entry segments, the first word is therefore valid ``8 + 1,088 + 20 =
-1,116`` cycles after beat 511 moves. ``make latency-check`` measures these
-figures on the RTL.
+rises 20 cycles after the end of its last pass, when no other drain is in
+progress or queued. With ``PASS_COUNT`` 1 and 16-entry segments, the first
+word is therefore valid ``8 + 1,088 + 20 = 1,116`` cycles after beat 511
+moves. ``make latency-check`` measures these figures on the RTL.
 
 Functional changes
 ------------------
