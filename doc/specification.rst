@@ -40,10 +40,11 @@ The store keeps the estimates across blocks, and every pass rewrites them
 from its own block, so the estimates follow the channel only while the
 blocks carry it. Run record Tracking 1 gives the counts below from the
 reference model, which the testbench compares with the RTL bit for bit on
-its own cases. The runs use BPSK on I, beam amplitudes in sample units (the
-8-bit parts), Gaussian noise of 20 on each part of every sample, beam
-phases within 20 to 60 degrees of 0, a core reset first, the reset
-configuration unless named, and ten trials a case.
+its own cases, in ten trials a case; the outcome at 0.1 turn a block is
+from run record Tracking 2, 150 trials in five seeds. The runs use BPSK on
+I, beam amplitudes in sample units (the 8-bit parts), Gaussian noise of 20
+on each part of every sample, beam phases within 20 to 60 degrees of 0, a
+core reset first, and the reset configuration unless named.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,9 @@ configuration unless named, and ten trials a case.
        113 of 1,440 wrong, ``REPEAT_LOG2`` 8 11 of 90
    * - Carrier drift between blocks
      - followed up to 0.05 turn a block with no error; 0.1 turn a block
-       leaves 9% wrong, and 0.15 turn a block loses the channel in every
-       trial
+       leaves about a tenth of the decisions wrong and loses the channel in
+       about one trial in ten, and 0.15 turn a block loses the channel in
+       every trial
    * - A block without the carrier: all-zero samples, ``NOISE_SCALE`` 0 (a
        legal value), or full-scale noise
      - lost, and still lost eight blocks later (78, 90 and 31 of 160 wrong

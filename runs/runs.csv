@@ -62,3 +62,4 @@ release-9,2026-12-27,5b4511a,sign-off,0.032,0.000,0.032,0,0,1314340,make signoff
 tracking-1,2026-12-27,d58ebe4,model,,,,,,,tracking range of the estimate loop on the reference model (model/tracking_range.py; 10 trials a case; BPSK; noise 20): amplitudes 20 to 60 tracked and 10 lost; drift followed to 0.05 turn a block and lost at 0.15; a block without the carrier and a longer segment leave the channel lost until a core reset
 window-1,2026-12-27,48d3ea1,sign-off,0.032,0.000,0.032,0,0,1314340,make signoff on a fresh clone of 45ffe12 with an empty home folder in 92 min: all three levels SIGNOFF PASS with records compared; then make clock-window on each level: axil_clk may trail clk by 0.164 ns and lead it by 0.239 ns at the fast corner on the base and by 0.183 and 0.249 ns on ECO 1 and ECO 2
 signoff-8,2026-12-27,ac14e5a,sign-off,0.032,0.000,0.032,0,0,1314340,make signoff on a fresh clone with an empty home folder in one call of 90 min after the document changes and the new checks: DEF files and netlists of all three levels byte-equal to the fresh clone of 45ffe12 (window-1); every level SIGNOFF PASS with its record compared; every own check (clock-window included) and view passed
+tracking-2,2026-12-27,1dea407,model,,,,,,,tracking range of the estimate loop on the reference model again (model/tracking_range.py unchanged; seeds 1 to 5 of 30 trials): drift of 0.1 turn a block 11.8% of decisions wrong and 12 of 150 trials lost; SEG_LEN_LOG2 4 to 7 32 and 4 to 8 75 of 150 lost; 6 to 8 1 of 150 lost

@@ -19,9 +19,9 @@ column, and the keep-out at the southeast corner.
 
 Release 2.0 is commit `5b4511a`. The commits after it change documents, one
 RTL comment (same line count, byte-equal netlist) and the project's own
-checks and reports, not the design, constraints or flow; `make signoff` on a
-fresh clone of a later commit rebuilt and signed off the same layouts
-(runs/window-1.rst, runs/signoff-8.rst).
+checks, reports and model runs, not the design, constraints or flow; `make
+signoff` on a fresh clone of a later commit rebuilt and signed off the same
+layouts (runs/window-1.rst, runs/signoff-8.rst).
 
 Release 2.0 recovers power in a new base and makes both ECOs again on it:
 base 2.0 (route-9) with 95 clock gates instantiated in the RTL, ECO 1 made on it with new cells on every mask and with every
@@ -145,8 +145,8 @@ overlap writes, and reads and writes near a reset (interface page); the
 latency from beat 511 to the first egress word (specification, Latency);
 the cycle figures among these are measured on the RTL by `make
 latency-check`, which `make ci` runs; the tracking range of the estimate
-loop (specification, Tracking range, from
-runs/tracking-1.rst); and the window in which the chip must keep `axil_clk`
+loop (specification, Tracking range, from runs/tracking-1.rst and
+runs/tracking-2.rst); and the window in which the chip must keep `axil_clk`
 against `clk` at the pins (integration notes, Clocks and resets, from
 runs/window-1.rst, rebuilt by `make clock-window` inside `make signoff`).
 
@@ -178,8 +178,12 @@ Open:
 * The kit's extra DRC rules ran on the cumulative GDS of release 2.0 only
   (no marker), not on its base or ECO 1 GDS (runs/drc-extra-1.rst).
 * The tracking range comes from the reference model alone, for BPSK at
-  one noise level and one seed (runs/tracking-1.rst); the RTL was not run
-  on those inputs. The outcome of a write taken just before `axil_rst_n`
+  one noise level, in ten trials a case of one seed (runs/tracking-1.rst)
+  and 150 trials in five seeds (runs/tracking-2.rst); the RTL was not run
+  on those inputs. The specification's row on a longer segment quotes the
+  ten trials: in the 150 trials a change of `SEG_LEN_LOG2` from 4 to 7 lost
+  32, from 4 to 8 lost 75, and from 6 to 8, which the row lists as kept,
+  lost 1. The outcome of a write taken just before `axil_rst_n`
   and of reads and writes of one register that overlap are stated on the
   interface page without a check of their own; `make latency-check`
   measures the other new cycle figures. The clock window covers a constant
@@ -207,7 +211,7 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make signoff` | for the base, ECO 1 and ECO 2 in turn: the whole sign-off run, the own checks (floorplan, scan shift, four-state reset, clock report, clock window, stage margins, equivalence in two steps, and ECO 1's held clock wires) and the views |
 | `make clock-window` | the window for `axil_clk` against `clk` at the pins, from the worst paths between the clocks at each corner, on a level's sign-off parasitics |
 | `make latency-check` | the cycle figures of the interface page and the specification, measured on the RTL |
-| `cd model && python3 tracking_range.py` | the tracking range of the estimate loop on the reference model (runs/tracking-1.rst) |
+| `cd model && python3 tracking_range.py` | the tracking range of the estimate loop on the reference model (runs/tracking-1.rst, runs/tracking-2.rst) |
 | `make power-activity`, `python3 scripts/power_breakdown.py` | the register activity of the workload beside the locked testbench, and the power of a sign-off run by class, unit and clock branch |
 | `python3 scripts/clock_shift.py` | the clock nets whose sinks or wiring differ between two layouts, and the arrival shift at their sinks, from the clock report's arrival lists |
 | `make eco1-clock-held` | fails unless ECO 1 kept every clock wire of the base, but for new branches on the clock nets that took new sinks (after the clock reports of both levels) |
