@@ -754,7 +754,7 @@ layout, rows 54 to 57 are faults found while closing base 2.0, and rows
      - Medium
      - The specification's Tracking range gives the range and asks for
        ``rst_n`` before the carrier's next block after such an event.
-     - Run record Tracking 1 (reference model only)
+     - Run records Tracking 1 and Tracking 2 (reference model only)
    * - 70
      - No document gave the latency from beat 511 to the block's start or
        from the end of the last pass to the first egress word.

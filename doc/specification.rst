@@ -40,11 +40,12 @@ The store keeps the estimates across blocks, and every pass rewrites them
 from its own block, so the estimates follow the channel only while the
 blocks carry it. Run record Tracking 1 gives the counts below from the
 reference model, which the testbench compares with the RTL bit for bit on
-its own cases, in ten trials a case; the outcome at 0.1 turn a block is
-from run record Tracking 2, 150 trials in five seeds. The runs use BPSK on
-I, beam amplitudes in sample units (the 8-bit parts), Gaussian noise of 20
-on each part of every sample, beam phases within 20 to 60 degrees of 0, a
-core reset first, and the reset configuration unless named.
+its own cases, in ten trials a case; the outcomes at 0.1 turn a block and
+on a change of ``SEG_LEN_LOG2`` are from run record Tracking 2, 150 trials
+in five seeds. The runs use BPSK on I, beam amplitudes in sample units (the
+8-bit parts), Gaussian noise of 20 on each part of every sample, beam
+phases within 20 to 60 degrees of 0, a core reset first, and the reset
+configuration unless named.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +73,11 @@ core reset first, and the reset configuration unless named.
        and each segment's gain returns with the sign of its own data. Beam
        exclusion does not prevent it
    * - A change of ``SEG_LEN_LOG2`` to a longer segment
-     - lost in 2 of 10 trials from 4 to 7 and 3 of 10 from 4 to 8, since the
-       longer segment starts from word 0, whose rate was estimated over the
-       shorter one. 4 to 5, 4 to 6, 6 to 8 and 8 to 4 kept the channel
+     - lost in about a fifth to a quarter of the trials from 4 to 7 and in
+       about half from 4 to 8, since the longer segment starts from word 0,
+       whose rate was estimated over the shorter one; 6 to 8 lost 1 trial of
+       150, 4 to 6 kept the channel with 21 of 14,400 decisions wrong, and 4
+       to 5 and 8 to 4 kept it in all 150 trials
 
 A block without the carrier, a block with ``NOISE_SCALE`` 0 and a change of
 ``SEG_LEN_LOG2`` to a longer segment leave estimates with no phase

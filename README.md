@@ -180,10 +180,7 @@ Open:
 * The tracking range comes from the reference model alone, for BPSK at
   one noise level, in ten trials a case of one seed (runs/tracking-1.rst)
   and 150 trials in five seeds (runs/tracking-2.rst); the RTL was not run
-  on those inputs. The specification's row on a longer segment quotes the
-  ten trials: in the 150 trials a change of `SEG_LEN_LOG2` from 4 to 7 lost
-  32, from 4 to 8 lost 75, and from 6 to 8, which the row lists as kept,
-  lost 1. The outcome of a write taken just before `axil_rst_n`
+  on those inputs. The outcome of a write taken just before `axil_rst_n`
   and of reads and writes of one register that overlap are stated on the
   interface page without a check of their own; `make latency-check`
   measures the other new cycle figures. The clock window covers a constant
